@@ -1,0 +1,217 @@
+import random
+import tempfile
+import unittest
+from pathlib import Path
+
+import gen_cases
+import vsr_model as model
+
+UNRANKED = (0, 0)
+
+
+def random_slab(rng, depth):
+    return model.slab_from_function(depth, lambda x, y, z: rng.randrange(256))
+
+
+def path_landscape(path):
+    # path points score higher along the path and every other shift is unranked
+    scores = {point: (step + 1, 1) for step, point in enumerate(path)}
+    return lambda shift: scores.get(shift, UNRANKED)
+
+
+class BankLayout(unittest.TestCase):
+    def test_round_trip(self):
+        rng = random.Random(1)
+        moving = random_slab(rng, model.MOVING_DEPTH)
+        fixed = random_slab(rng, model.FIXED_DEPTH)
+        beats = model.pair_beats(moving, fixed)
+        self.assertEqual(len(beats), 3072)
+        self.assertEqual(model.beats_slab(beats[:model.MOVING_BEATS], model.MOVING_DEPTH), moving)
+
+        banks = model.load_banks(beats)
+        for name, words in banks.items():
+            self.assertNotIn(None, words, name)
+        for z in range(model.MOVING_DEPTH):
+            for y in range(model.HEIGHT):
+                for x in range(model.WIDTH):
+                    self.assertEqual(model.bank_voxel(banks, model.moving_location(x, y, z)), moving[z][y][x])
+        for z in range(model.FIXED_DEPTH):
+            for y in range(model.HEIGHT):
+                for x in range(model.WIDTH):
+                    self.assertEqual(model.bank_voxel(banks, model.fixed_location(x, y, z)), fixed[z][y][x])
+
+    def test_addresses(self):
+        self.assertEqual(model.moving_location(37, 25, 7), ("u_mbank_11", 162, 5))
+        self.assertEqual(model.moving_location(0, 0, 0), ("u_mbank_00", 0, 0))
+        self.assertEqual(model.fixed_location(63, 47, 3), ("u_fbank_2", 255, 15))
+
+    def test_beat_order(self):
+        slab = model.slab_from_function(model.FIXED_DEPTH, lambda x, y, z: x if y == 0 and z == 0 else 0)
+        self.assertEqual(model.slab_beats(slab)[0], 0x0F0E0D0C0B0A09080706050403020100)
+
+
+class Ranking(unittest.TestCase):
+    def test_terms(self):
+        self.assertEqual(model.ncc_terms(5, 2, 3, 7), (8960 * 5 - 14, 8960 * 3 - 4))
+
+    def test_two_candidates(self):
+        terms = [UNRANKED] * 27
+        terms[4] = (3, 4)
+        terms[20] = (2, 1)
+        self.assertEqual(model.select_winner(terms), 20)
+        terms[20] = (1, 1)
+        self.assertEqual(model.select_winner(terms), 4)
+
+    def test_exact_comparison(self):
+        # the scores differ by one part in 2^80, below the resolution of a double
+        first = (1 << 40, 1 << 40)
+        second = ((1 << 40) + 1, (1 << 40) + 2)
+        self.assertTrue(model.scores_above(second, first))
+        self.assertFalse(model.scores_above(first, second))
+        terms = [UNRANKED] * 27
+        terms[2] = second
+        terms[1] = first
+        self.assertEqual(model.select_winner(terms), 2)
+
+    def test_fixed_terms(self):
+        fixed = model.slab_from_function(model.FIXED_DEPTH, lambda x, y, z: 2 * (x % 2))
+        moving = model.make_slab(model.MOVING_DEPTH, 9)
+        result = model.search(fixed, moving)
+        self.assertEqual((result.sum_f, result.sum_ff), (8960, 17920))
+        self.assertEqual(result.den_f, 8960 * 8960)
+        self.assertEqual((result.num, result.den, result.flags), (0, 0, model.FLAG_UNRANKED))
+
+    def test_unranked(self):
+        terms = [UNRANKED] * 27
+        terms[0] = (-1000, 1)
+        terms[1] = (5, 0)
+        terms[2] = (0, 7)
+        self.assertIsNone(model.select_winner(terms))
+        terms[26] = (1, 1000)
+        self.assertEqual(model.select_winner(terms), 26)
+
+
+class Ties(unittest.TestCase):
+    def test_lower_index(self):
+        terms = [UNRANKED] * 27
+        terms[7] = (4, 4)
+        terms[5] = (2, 1)
+        terms[22] = (6, 9)
+        terms[model.CENTER] = (1, 1)
+        self.assertEqual(model.select_winner(terms), 5)
+
+    def test_center(self):
+        terms = [UNRANKED] * 27
+        terms[3] = (2, 1)
+        terms[model.CENTER] = (6, 9)
+        terms[20] = (4, 4)
+        self.assertEqual(model.select_winner(terms), model.CENTER)
+        terms[20] = (4, 3)
+        self.assertEqual(model.select_winner(terms), 20)
+
+
+class StopRules(unittest.TestCase):
+    def test_converged(self):
+        landscape = path_landscape([(0, 0, 0)])
+        shift, iterations, flags, num, den, _ = model.climb(landscape)
+        self.assertEqual((shift, iterations, flags, num, den), ((0, 0, 0), 1, 0, 1, 1))
+
+    def test_unranked(self):
+        shift, iterations, flags, num, den, _ = model.climb(lambda shift: (-3, 8))
+        self.assertEqual((shift, iterations, flags, num, den), ((0, 0, 0), 1, model.FLAG_UNRANKED, -3, 8))
+
+    def test_edge(self):
+        landscape = path_landscape([(0, 0, 0), (1, 0, 0), (2, -1, 0), (3, -1, 1), (4, -1, 1)])
+        shift, iterations, flags, num, den, _ = model.climb(landscape)
+        self.assertEqual((shift, iterations, flags, num, den), ((3, -1, 1), 3, model.FLAG_EDGE, 4, 1))
+
+    def test_limit(self):
+        path = [(0, 0, 0), (-1, -1, -1), (-2, -2, 0), (-2, -2, 1), (-2, -1, 2), (-2, 0, 1),
+                (-2, 1, 0), (-2, 1, -1), (-1, 1, -2), (0, 1, -2), (1, 0, -2)]
+        shift, iterations, flags, num, den, trace = model.climb(path_landscape(path))
+        self.assertEqual((shift, iterations, flags, num, den), (path[8], 8, model.FLAG_LIMIT, 9, 1))
+        self.assertEqual([step.center for step in trace], path[:8])
+
+    def test_limit_and_edge(self):
+        path = [(0, 0, 0), (-1, -1, 0), (-2, 0, 1), (-1, 1, 2), (0, 2, 1),
+                (1, 2, 0), (2, 1, -1), (1, 0, -2), (0, 1, -3)]
+        shift, iterations, flags, _, _, _ = model.climb(path_landscape(path))
+        self.assertEqual((shift, iterations, flags), ((0, 1, -3), 8, model.FLAG_EDGE | model.FLAG_LIMIT))
+
+
+class Blend(unittest.TestCase):
+    def test_weights(self):
+        ramp_y = model.ramp_register(10, 1, 101)
+        self.assertEqual(model.ramp_weight(ramp_y, 0, 4, 0), 35)
+        self.assertEqual(model.ramp_weight(ramp_y, 0, 38, 0), 249)
+        self.assertEqual(model.ramp_weight(ramp_y, 0, 39, 0), 256)
+        ramp_z = model.ramp_register(0x1FF, 2, -1500)
+        self.assertEqual([model.ramp_weight(ramp_z, 9, 9, z) for z in range(4)], [256, 162, 68, 0])
+        ramp_axis3 = model.ramp_register(0x1FF, 3, -1500)
+        self.assertEqual(model.ramp_weight(ramp_axis3, 9, 9, 1), 162)
+        self.assertEqual(model.ramp_fields(0xFA2405FF), (0x1FF, 2, -1500))
+
+    def test_voxels(self):
+        self.assertEqual(model.blend_voxel(200, 60, 35), 79)
+        self.assertEqual(model.blend_voxel(1, 2, 128), 2)
+        self.assertEqual(model.blend_voxel(17, 230, 256), 17)
+        self.assertEqual(model.blend_voxel(17, 230, 0), 230)
+
+    def test_packing(self):
+        fixed = model.make_slab(model.FIXED_DEPTH, 200)
+        moving = model.make_slab(model.MOVING_DEPTH, 60)
+        beats = model.pack_beats(model.blend(fixed, moving, (0, 0, 0), model.ramp_register(0, 0, 73)))
+        self.assertEqual(len(beats), 560)
+        first = beats[0].to_bytes(16, "little")
+        self.assertEqual(first[0], 70)
+        self.assertEqual(first[15], model.blend_voxel(200, 60, 73 * 19 >> 4))
+
+        # beat 3 holds x 52..59 of row y 4, then x 4..11 of row y 5
+        fourth = beats[3].to_bytes(16, "little")
+        self.assertEqual(fourth[7], 200)
+        self.assertEqual(fourth[8], 70)
+
+    def test_shifted(self):
+        fixed = model.make_slab(model.FIXED_DEPTH, 0)
+        moving = model.slab_from_function(model.MOVING_DEPTH, lambda x, y, z: (x + 2 * y + 3 * z) % 256)
+        voxels = model.blend(fixed, moving, (-3, 2, 1), model.ramp_register(0, 0, 0))
+        self.assertEqual(voxels[0], 1 + 2 * 6 + 3 * 5)
+        self.assertEqual(voxels[-1], 56 + 2 * 45 + 3 * 8)
+
+
+class Records(unittest.TestCase):
+    def test_words(self):
+        words = model.record_words(0xBEEF, 2, model.FLAG_EDGE, 3, (-1, 2, -3), -5, 7, 9)
+        self.assertEqual(words, [0x000D2F0310020000 | 0xBEEF, 0xFFFFFFFFFFFFFFFB, 7, 9])
+
+    def test_errors(self):
+        self.assertEqual(model.error_record(0x1234, 3), [0x01031234, 0, 0, 0])
+        self.assertEqual(model.error_record(0x1234, 1, short_slab=True), [0x02011234, 0, 0, 0])
+        self.assertEqual(model.error_record(0x1234, 0, long_slab=True), [0x04001234, 0, 0, 0])
+        pair = model.run_pair(0x55, 3, 0x100, None, None)
+        self.assertEqual((pair.record, pair.blend_beats), ([0x01030055, 0, 0, 0], []))
+
+
+class Cases(unittest.TestCase):
+    def test_reproduced(self):
+        committed = gen_cases.CASES_DIR
+        with tempfile.TemporaryDirectory() as directory:
+            gen_cases.main(["--out", directory, "--quiet"])
+            written = sorted(path.name for path in Path(directory).iterdir())
+            self.assertEqual(written, sorted(path.name for path in committed.iterdir()))
+            for name in written:
+                self.assertEqual((Path(directory) / name).read_bytes(), (committed / name).read_bytes(), name)
+
+    def test_format(self):
+        counts = {"vol": 3072, "blend": 560, "rec": 4, "cfg": 8}
+        digits = {"vol": 32, "blend": 32, "rec": 16, "cfg": 8}
+        for case in gen_cases.CASES:
+            for kind, count in counts.items():
+                lines = (gen_cases.CASES_DIR / f"{case.name}.{kind}.hex").read_text().splitlines()
+                self.assertEqual(lines[0], gen_cases.HEADER)
+                self.assertEqual(len(lines), count + 1)
+                self.assertTrue(all(len(line) == digits[kind] for line in lines[1:]))
+
+
+if __name__ == "__main__":
+    unittest.main()

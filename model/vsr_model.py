@@ -1,0 +1,353 @@
+from dataclasses import dataclass, field
+from operator import mul
+
+WIDTH = 64
+HEIGHT = 48
+MOVING_DEPTH = 12
+FIXED_DEPTH = 4
+Z_OFFSET = 4
+BEAT_VOXELS = 16
+ROW_BEATS = WIDTH // BEAT_VOXELS
+MOVING_BEATS = WIDTH * HEIGHT * MOVING_DEPTH // BEAT_VOXELS
+FIXED_BEATS = WIDTH * HEIGHT * FIXED_DEPTH // BEAT_VOXELS
+BANK_WORDS = 256
+
+INTERIOR_X = range(4, 60)
+INTERIOR_Y = range(4, 44)
+INTERIOR_Z = range(0, 4)
+N = len(INTERIOR_X) * len(INTERIOR_Y) * len(INTERIOR_Z)
+BLEND_BEATS = N // BEAT_VOXELS
+
+MAX_ITERATIONS = 8
+EDGE = 3
+CENTER = 13
+
+FLAG_SEAM_ERROR = 0x01
+FLAG_SHORT_SLAB = 0x02
+FLAG_LONG_SLAB = 0x04
+FLAG_UNRANKED = 0x08
+FLAG_EDGE = 0x10
+FLAG_LIMIT = 0x20
+
+MASK64 = (1 << 64) - 1
+
+
+# slabs and beats
+
+def make_slab(depth, value):
+    return [[bytes([value]) * WIDTH for _ in range(HEIGHT)] for _ in range(depth)]
+
+
+def slab_from_function(depth, voxel):
+    return [[bytes(voxel(x, y, z) for x in range(WIDTH)) for y in range(HEIGHT)]
+            for z in range(depth)]
+
+
+def slab_beats(slab):
+    beats = []
+    for plane in slab:
+        for row in plane:
+            for start in range(0, WIDTH, BEAT_VOXELS):
+                beats.append(int.from_bytes(row[start:start + BEAT_VOXELS], "little"))
+    return beats
+
+
+def beats_slab(beats, depth):
+    if len(beats) != WIDTH * HEIGHT * depth // BEAT_VOXELS:
+        raise ValueError("beat count does not match the slab depth")
+    rows = [b"".join(beat.to_bytes(BEAT_VOXELS, "little") for beat in beats[index:index + ROW_BEATS])
+            for index in range(0, len(beats), ROW_BEATS)]
+    return [rows[z * HEIGHT:(z + 1) * HEIGHT] for z in range(depth)]
+
+
+def pair_beats(moving, fixed):
+    return slab_beats(moving) + slab_beats(fixed)
+
+
+# bank layout
+
+def moving_bank_name(y, z):
+    return f"u_mbank_{y % 3}{z % 3}"
+
+
+def fixed_bank_name(y):
+    return f"u_fbank_{y % 3}"
+
+
+def moving_location(x, y, z):
+    return moving_bank_name(y, z), (z // 3) * 64 + (y // 3) * 4 + x // BEAT_VOXELS, x % BEAT_VOXELS
+
+
+def fixed_location(x, y, z):
+    return fixed_bank_name(y), z * 64 + (y // 3) * 4 + x // BEAT_VOXELS, x % BEAT_VOXELS
+
+
+def bank_names():
+    moving = [f"u_mbank_{row}{plane}" for row in range(3) for plane in range(3)]
+    fixed = [f"u_fbank_{row}" for row in range(3)]
+    return moving + fixed
+
+
+def load_banks(beats):
+    if len(beats) != MOVING_BEATS + FIXED_BEATS:
+        raise ValueError("a pair has 3,072 beats")
+    banks = {name: [None] * BANK_WORDS for name in bank_names()}
+
+    for index, beat in enumerate(beats):
+        if index < MOVING_BEATS:
+            z, rest = divmod(index, HEIGHT * ROW_BEATS)
+            y, column = divmod(rest, ROW_BEATS)
+            name, word, _ = moving_location(column * BEAT_VOXELS, y, z)
+        else:
+            z, rest = divmod(index - MOVING_BEATS, HEIGHT * ROW_BEATS)
+            y, column = divmod(rest, ROW_BEATS)
+            name, word, _ = fixed_location(column * BEAT_VOXELS, y, z)
+        if banks[name][word] is not None:
+            raise ValueError(f"{name} word {word} written twice")
+        banks[name][word] = beat
+
+    return banks
+
+
+def bank_voxel(banks, location):
+    name, word, byte = location
+    return (banks[name][word] >> (8 * byte)) & 0xFF
+
+
+# candidates
+
+def candidate_index(dx, dy, dz):
+    return 9 * (dz + 1) + 3 * (dy + 1) + (dx + 1)
+
+
+def candidate_offset(index):
+    dz, rest = divmod(index, 9)
+    dy, dx = divmod(rest, 3)
+    return dx - 1, dy - 1, dz - 1
+
+
+def fixed_sums(fixed):
+    sum_f = 0
+    sum_ff = 0
+    for z in INTERIOR_Z:
+        for y in INTERIOR_Y:
+            row = fixed[z][y][INTERIOR_X.start:INTERIOR_X.stop]
+            sum_f += sum(row)
+            sum_ff += sum(map(mul, row, row))
+    return sum_f, sum_ff
+
+
+def shift_sums(fixed, moving, shift):
+    sx, sy, sz = shift
+    sum_fm = 0
+    sum_m = 0
+    sum_mm = 0
+    for z in INTERIOR_Z:
+        for y in INTERIOR_Y:
+            row = fixed[z][y][INTERIOR_X.start:INTERIOR_X.stop]
+            other = moving[z + Z_OFFSET + sz][y + sy][INTERIOR_X.start + sx:INTERIOR_X.stop + sx]
+            sum_fm += sum(map(mul, row, other))
+            sum_m += sum(other)
+            sum_mm += sum(map(mul, other, other))
+    return sum_fm, sum_m, sum_mm
+
+
+def ncc_terms(sum_fm, sum_m, sum_mm, sum_f):
+    num = N * sum_fm - sum_f * sum_m
+    den = N * sum_mm - sum_m * sum_m
+    return num, den
+
+
+def is_ranked(num, den):
+    return num > 0 and den > 0
+
+
+def scores_above(first, second):
+    num_a, den_a = first
+    num_b, den_b = second
+    return num_a * num_a * den_b > num_b * num_b * den_a
+
+
+def select_winner(terms):
+    ranked = [index for index, (num, den) in enumerate(terms) if is_ranked(num, den)]
+    if not ranked:
+        return None
+
+    # scan in index order and replace only on a strictly higher score, so the lower index keeps a tie
+    best = ranked[0]
+    for index in ranked[1:]:
+        if scores_above(terms[index], terms[best]):
+            best = index
+
+    if CENTER in ranked and not scores_above(terms[best], terms[CENTER]):
+        return CENTER
+    return best
+
+
+# search
+
+@dataclass
+class Iteration:
+    center: tuple
+    terms: list
+    winner: object
+
+
+@dataclass
+class SearchResult:
+    shift: tuple
+    iterations: int
+    flags: int
+    num: int
+    den: int
+    den_f: int
+    sum_f: int
+    sum_ff: int
+    trace: list = field(default_factory=list)
+
+
+def climb(terms_at):
+    center = (0, 0, 0)
+    trace = []
+
+    while True:
+        terms = []
+        for index in range(27):
+            dx, dy, dz = candidate_offset(index)
+            terms.append(terms_at((center[0] + dx, center[1] + dy, center[2] + dz)))
+
+        winner = select_winner(terms)
+        trace.append(Iteration(center, terms, winner))
+        iterations = len(trace)
+
+        if winner is None:
+            num, den = terms[CENTER]
+            return center, iterations, FLAG_UNRANKED, num, den, trace
+
+        num, den = terms[winner]
+        if winner == CENTER:
+            return center, iterations, 0, num, den, trace
+
+        dx, dy, dz = candidate_offset(winner)
+        center = (center[0] + dx, center[1] + dy, center[2] + dz)
+        flags = 0
+        if any(abs(component) >= EDGE for component in center):
+            flags |= FLAG_EDGE
+        if iterations == MAX_ITERATIONS:
+            flags |= FLAG_LIMIT
+        if flags:
+            return center, iterations, flags, num, den, trace
+
+
+def search(fixed, moving):
+    sum_f, sum_ff = fixed_sums(fixed)
+    den_f = N * sum_ff - sum_f * sum_f
+    cache = {}
+
+    def terms_at(shift):
+        if shift not in cache:
+            cache[shift] = ncc_terms(*shift_sums(fixed, moving, shift), sum_f)
+        return cache[shift]
+
+    shift, iterations, flags, num, den, trace = climb(terms_at)
+    return SearchResult(shift, iterations, flags, num, den, den_f, sum_f, sum_ff, trace)
+
+
+# blend
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def ramp_register(start, axis, step):
+    return (start & 0x1FF) | ((axis & 0x3) << 9) | ((step & 0xFFFF) << 16)
+
+
+def ramp_fields(register):
+    start = register & 0x1FF
+    axis = (register >> 9) & 0x3
+    step = to_signed(register >> 16, 16)
+    return start, axis, step
+
+
+def ramp_weight(register, x, y, z):
+    start, axis, step = ramp_fields(register)
+    start = min(start, 256)
+    position = (x, y, z)[min(axis, 2)]
+    accumulated = 16 * start + step * position
+    return min(max(accumulated, 0), 4096) >> 4
+
+
+def blend_voxel(fixed_voxel, moving_voxel, weight):
+    return (weight * fixed_voxel + (256 - weight) * moving_voxel + 128) >> 8
+
+
+def blend(fixed, moving, shift, ramp):
+    sx, sy, sz = shift
+    voxels = []
+    for z in INTERIOR_Z:
+        for y in INTERIOR_Y:
+            fixed_row = fixed[z][y]
+            moving_row = moving[z + Z_OFFSET + sz][y + sy]
+            for x in INTERIOR_X:
+                weight = ramp_weight(ramp, x, y, z)
+                voxels.append(blend_voxel(fixed_row[x], moving_row[x + sx], weight))
+    return voxels
+
+
+def pack_beats(voxels):
+    if len(voxels) % BEAT_VOXELS:
+        raise ValueError("voxel count is not a whole number of beats")
+    return [int.from_bytes(bytes(voxels[index:index + BEAT_VOXELS]), "little")
+            for index in range(0, len(voxels), BEAT_VOXELS)]
+
+
+# descriptor and record
+
+def descriptor(tag, seam):
+    return (tag & 0xFFFF) | ((seam & 0x3) << 16)
+
+
+def record_words(tag, seam, flags, iterations, shift, num, den, den_f):
+    sx, sy, sz = shift
+    word0 = ((tag & 0xFFFF)
+             | ((seam & 0x3) << 16)
+             | ((flags & 0xFF) << 24)
+             | ((iterations & 0xF) << 32)
+             | ((sx & 0xF) << 40)
+             | ((sy & 0xF) << 44)
+             | ((sz & 0xF) << 48))
+    return [word0, num & MASK64, den & MASK64, den_f & MASK64]
+
+
+def error_record(tag, seam, short_slab=False, long_slab=False):
+    flags = 0
+    if seam == 3:
+        flags |= FLAG_SEAM_ERROR
+    if short_slab:
+        flags |= FLAG_SHORT_SLAB
+    if long_slab:
+        flags |= FLAG_LONG_SLAB
+    if not flags:
+        raise ValueError("an error record needs an error")
+    return record_words(tag, seam, flags, 0, (0, 0, 0), 0, 0, 0)
+
+
+@dataclass
+class PairResult:
+    record: list
+    blend_beats: list
+    search: object
+
+
+def run_pair(tag, seam, ramp, moving, fixed, short_slab=False, long_slab=False):
+    if seam == 3 or short_slab or long_slab:
+        return PairResult(error_record(tag, seam, short_slab, long_slab), [], None)
+
+    result = search(fixed, moving)
+    record = record_words(tag, seam, result.flags, result.iterations, result.shift,
+                          result.num, result.den, result.den_f)
+    beats = pack_beats(blend(fixed, moving, result.shift, ramp))
+    return PairResult(record, beats, result)
+
