@@ -1,0 +1,821 @@
+LUZERN-VSR interface
+====================
+
+``vsr_top`` has two clock and reset pairs, four streaming interfaces in the
+``clk_core`` domain, a register port in the ``clk_reg`` domain and the scan
+ports. A pair is started by a descriptor, its two slabs arrive on the volume
+stream, the blended interior leaves on the blended stream, and a four-word
+record closes the pair. Every stream, link and register-port output is driven
+by a register, so none depends on an input in the same cycle.
+
+The arithmetic behind the blended voxels and the record values is given in
+the LUZERN-VSR specification, sections Search and Blend. The testbench takes
+the expected values for its cases from the reference model.
+
+
+Ports
+-----
+
+Budgets are the external delays in mode ``func``. A ready signal carries the
+budget of its interface. In mode ``shift`` the timed ports have 30% of the
+10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 11 11 11 30
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     -
+     - Core clock, 1.40 GHz, within 20 um of the south-west corner
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - Core domain reset, active low
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - south
+     -
+     - Register clock, 200 MHz, asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - Register domain reset, active low
+   * - ``s_vol_tdata``
+     - in
+     - 128
+     - core
+     - west
+     - 250 ps
+     - 16 voxels of one row
+   * - ``s_vol_tvalid``
+     - in
+     - 1
+     - core
+     - west
+     - 250 ps
+     - Beat valid
+   * - ``s_vol_tlast``
+     - in
+     - 1
+     - core
+     - west
+     - 250 ps
+     - Last beat of a slab
+   * - ``s_vol_tready``
+     - out
+     - 1
+     - core
+     - west
+     - 250 ps
+     - Beat accepted
+   * - ``s_desc_data``
+     - in
+     - 64
+     - core
+     - west
+     - 285 ps
+     - Descriptor
+   * - ``s_desc_valid``
+     - in
+     - 1
+     - core
+     - west
+     - 285 ps
+     - Descriptor valid
+   * - ``s_desc_ready``
+     - out
+     - 1
+     - core
+     - west
+     - 285 ps
+     - Descriptor accepted
+   * - ``m_blend_tdata``
+     - out
+     - 128
+     - core
+     - east
+     - 355 ps
+     - 16 blended voxels
+   * - ``m_blend_tvalid``
+     - out
+     - 1
+     - core
+     - east
+     - 355 ps
+     - Beat valid
+   * - ``m_blend_tlast``
+     - out
+     - 1
+     - core
+     - east
+     - 355 ps
+     - Last beat of a pair (beat 559)
+   * - ``m_blend_tready``
+     - in
+     - 1
+     - core
+     - east
+     - 355 ps
+     - Beat accepted by the sink
+   * - ``m_res_data``
+     - out
+     - 64
+     - core
+     - east
+     - 320 ps
+     - Record word
+   * - ``m_res_valid``
+     - out
+     - 1
+     - core
+     - east
+     - 320 ps
+     - Record word valid
+   * - ``m_res_last``
+     - out
+     - 1
+     - core
+     - east
+     - 320 ps
+     - Fourth record word
+   * - ``m_res_ready``
+     - in
+     - 1
+     - core
+     - east
+     - 320 ps
+     - Record word accepted by the sink
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - south
+     - 2.0 ns
+     - Request
+   * - ``reg_we``
+     - in
+     - 1
+     - reg
+     - south
+     - 2.0 ns
+     - Write when 1, read when 0
+   * - ``reg_addr``
+     - in
+     - 8
+     - reg
+     - south
+     - 2.0 ns
+     - Byte address, bits 1:0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - south
+     - 2.0 ns
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - south
+     - 2.0 ns
+     - Transfer complete
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - south
+     - 2.0 ns
+     - Read data, 0 outside the acknowledge of a read
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - south
+     - 30%
+     - Scan shift enable and test enable of every clock gate, 0 in operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - core
+     - south
+     - 30%
+     - Test clocking, selects ``clk_core`` for the register domain, 0 in
+       operation
+   * - ``scan_in``
+     - in
+     - 16
+     - core
+     - south
+     - 30%
+     - Chain inputs, unread in the RTL
+   * - ``scan_out``
+     - out
+     - 16
+     - core
+     - south
+     - 30%
+     - Chain outputs, 0 in the RTL
+
+The ``scan_*`` budget is 30% of the period in both modes. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF.
+
+
+Handshakes
+----------
+
+On the volume stream, the descriptor link, the blended stream and the record
+link, a transfer takes place on a rising edge of ``clk_core`` at which valid
+and ready are both 1. While valid is 1 and ready is 0, the source keeps valid
+at 1 and its data, last flag and other payload unchanged. The block keeps this
+rule on ``m_blend_*`` and ``m_res_*``, and the sources of ``s_vol_*`` and
+``s_desc_*`` must keep it. A source may raise valid in any cycle, and a gap of
+any length may separate two transfers. The block's ready outputs do not wait
+for valid and may be 1 before valid rises.
+
+The block has no timeout. A source that never sends, or a sink that never
+takes, holds the block at that point.
+
+
+Descriptor
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - tag
+     - Returned in the record and in ``LAST``
+   * - 17:16
+     - seam
+     - Seam index 0 to 2, which selects ``RAMP0`` to ``RAMP2``. Seam 3 is an
+       error
+   * - 63:18
+     -
+     - Reserved, ignored
+
+``s_desc_ready`` is 1 only while all of these hold:
+
+* both domains are out of reset,
+* the settings refresh after the last reset is complete (``STATUS.ready``),
+* ``CTRL.enable`` is 1 in the core copy,
+* no pair is in progress.
+
+A pair is in progress from the acceptance of its descriptor until its
+record's fourth word has been taken. The ramp of the descriptor's seam is
+sampled in the acceptance cycle and holds for the whole pair. For seam 3 no ramp is used.
+
+
+Volume stream
+-------------
+
+A beat carries 16 consecutive voxels of one row. Voxel x0 + j of the row is in
+bits 8j + 7 to 8j of ``s_vol_tdata``, with x0 a multiple of 16. Each slab is
+sent in raster order, x fastest, then y, then z, so beat k of a slab holds
+x0 = 16 (k mod 4), y = (k div 4) mod 48 and z = k div 192.
+
+A pair is the moving slab (2,304 beats, 12 planes) followed by the fixed slab
+(768 beats, 4 planes), and ``s_vol_tlast`` is 1 on the last beat of each. The
+beats are written to the SRAM banks as below, and byte x mod 16 of the word
+holds voxel x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 34 36
+
+   * - Slab
+     - Beats
+     - Bank
+     - Word address
+   * - Moving
+     - 2,304
+     - ``u_mbank_<y mod 3><z mod 3>``
+     - 64 (z div 3) + 4 (y div 3) + x0 div 16
+   * - Fixed
+     - 768
+     - ``u_fbank_<y mod 3>``
+     - 64 z + 4 (y div 3) + x0 div 16
+
+``s_vol_tready`` is 0 until a descriptor has been accepted. It rises no later
+than 8 cycles after the acceptance cycle and stays 1 until the pair's last
+beat has been transferred, so the block takes one beat in every cycle in which
+``s_vol_tvalid`` is 1. It is 0 from the cycle after that last beat until the
+next descriptor is accepted.
+
+``s_vol_tlast`` closes each slab:
+
+* A slab whose ``s_vol_tlast`` comes before its beat count is short. It ends
+  at that beat, and the next beat belongs to the next slab.
+* A slab that reaches its beat count without ``s_vol_tlast`` is long. The
+  block takes and discards further beats up to and including the next beat
+  with ``s_vol_tlast``, and the beat after that belongs to the next slab.
+
+The next slab after the moving slab is the fixed slab. After the fixed slab
+the pair's load is over, and its last beat is the beat that closed the fixed
+slab. Outcomes are given under Result record.
+
+
+Blended stream
+--------------
+
+The blended stream carries the 8,960 voxels of the fixed interior (x 4 to 59,
+y 4 to 43, z 0 to 3) in raster order, x fastest. Voxels are packed 16 to a beat
+in that order without regard to rows. Interior voxel i lies at
+x = 4 + (i mod 56), y = 4 + ((i div 56) mod 40) and z = i div 2,240, and beat b
+holds voxels 16b to 16b + 15, with voxel 16b + j in bits 8j + 7 to 8j of
+``m_blend_tdata``. A pair has 560 beats, and ``m_blend_tlast`` is 1 on beat
+559 only.
+
+The blended beats of a pair follow its search. A pair with a seam or framing
+error sends no blended beats. ``m_blend_tvalid`` may be 0 between beats, and
+``m_blend_tready`` may be 0 in any cycle. Backpressure stalls the blend
+without losing or repeating a voxel.
+
+
+Result record
+-------------
+
+Every accepted descriptor yields one record of four words on ``m_res_data``,
+sent in order, with ``m_res_last`` at 1 on the fourth word only.
+``m_res_valid`` may be 0 between words. For a pair with blended beats, the
+first word is offered only after the last blended beat has been taken. For a
+pair with a seam or framing error, it is offered after the pair's last volume
+beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 20 56
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - 15:0
+     - tag
+     - From the descriptor
+   * - 0
+     - 17:16
+     - seam
+     - From the descriptor, 3 included
+   * - 0
+     - 23:18
+     -
+     - 0
+   * - 0
+     - 31:24
+     - flags
+     - See below
+   * - 0
+     - 35:32
+     - iterations
+     - Search iterations run, 1 to 8, or 0 for an error pair
+   * - 0
+     - 39:36
+     -
+     - 0
+   * - 0
+     - 43:40
+     - sx
+     - Final shift in x, signed, −3 to 3
+   * - 0
+     - 47:44
+     - sy
+     - Final shift in y, signed, −3 to 3
+   * - 0
+     - 51:48
+     - sz
+     - Final shift in z, signed, −3 to 3
+   * - 0
+     - 63:52
+     -
+     - 0
+   * - 1
+     - 63:0
+     - num
+     - num of the final shift, sign-extended
+   * - 2
+     - 63:0
+     - den
+     - den of the final shift, zero above bit 40
+   * - 3
+     - 63:0
+     - den_f
+     - den_f of the pair, zero above bit 40
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Flag bit
+     - Name
+     - Set when
+   * - 0
+     - seam_error
+     - The descriptor's seam is 3
+   * - 1
+     - short_slab
+     - A slab of the pair was short
+   * - 2
+     - long_slab
+     - A slab of the pair was long
+   * - 3
+     - unranked
+     - An iteration found no ranked candidate
+   * - 4
+     - edge
+     - The search stopped because a shift component reached ±3
+   * - 5
+     - limit
+     - The search stopped after its eighth iteration
+   * - 7:6
+     -
+     - Always 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 14 20 22
+
+   * - Outcome
+     - Flags
+     - Iterations
+     - Shift
+     - num, den
+   * - Converged
+     - none of 3 to 5
+     - 1 to 8
+     - Last center
+     - Of the center
+   * - Stopped at ±3 or after eight iterations
+     - edge, limit or both
+     - 1 to 8
+     - Last center
+     - Of the last winner
+   * - No ranked candidate
+     - unranked
+     - 1
+     - 0
+     - Of the center, may be 0 or negative
+   * - Seam or framing error
+     - bits 0 to 2 as found
+     - 0
+     - 0
+     - 0, and den_f 0
+
+Flags 0 to 2 can occur together. Bits 3 to 5 are never set with bits 0 to 2.
+The flag unranked can only arise in the first iteration, because from the
+second iteration on the center is the previous winner and is ranked again.
+
+
+Register port
+-------------
+
+The register port runs on ``clk_reg``. A transfer starts in the cycle in which
+``reg_req`` rises, or in the cycle after an acknowledge if ``reg_req`` is
+still 1. The requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and
+``reg_wdata`` unchanged from the start until the acknowledge. A transfer
+completes in the cycle in which ``reg_req`` and ``reg_ack`` are both 1, and
+``reg_ack`` is 1 for exactly one cycle per transfer.
+
+``reg_rdata`` holds the read value in the acknowledge cycle of a read and is 0
+in every other cycle. A read, a write to a register that is not core-side, and
+any access to an address outside the map are acknowledged 1 to 3 cycles after
+the start (in cycle t + 1, t + 2 or t + 3 for a start in cycle t). A write to a
+core-side register (``CTRL``, ``RAMP0`` to ``RAMP2``) is acknowledged once the
+core copy holds the new value, and no later than 64 cycles after the start.
+If it starts while ``rst_core_n`` is low and at least 5 ``clk_reg`` cycles
+after ``rst_core_n`` fell, it is acknowledged within 3 cycles. An address
+outside the map reads 0 and ignores writes.
+
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 22 18 34
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Content
+   * - 0x00
+     - ``ID``
+     - read only
+     - 0x5652_01LL
+     - Identification and ``LANES``
+   * - 0x04
+     - ``CTRL``
+     - read-write, core-side
+     - 0x0000_0000
+     - Enable
+   * - 0x08
+     - ``STATUS``
+     - read only, bits 10:8 write 1 to clear
+     - 0x0000_0000
+     - Busy, ready, sticky error bits
+   * - 0x0C
+     - ``PAIRS``
+     - read only
+     - 0x0000_0000
+     - Records taken
+   * - 0x10
+     - ``LAST``
+     - read only
+     - 0x0000_0000
+     - Last record, tag, iterations and shift
+   * - 0x14
+     - ``LAST_FLAGS``
+     - read only
+     - 0x0000_0000
+     - Last record, flags and seam
+   * - 0x20
+     - ``RAMP0``
+     - read-write, core-side
+     - 0x0000_0100
+     - Weight ramp of seam 0
+   * - 0x24
+     - ``RAMP1``
+     - read-write, core-side
+     - 0x0000_0100
+     - Weight ramp of seam 1
+   * - 0x28
+     - ``RAMP2``
+     - read-write, core-side
+     - 0x0000_0100
+     - Weight ramp of seam 2
+
+LL is ``LANES`` (0x5652_0104 at four lanes). Writes to read-only registers and
+fields are ignored. Bits not listed below read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 58
+
+   * - Register
+     - Bits
+     - Field
+     - Meaning
+   * - ``ID``
+     - 31:16
+     - 0x5652
+     - Block identifier
+   * - ``ID``
+     - 15:8
+     - 0x01
+     - Version
+   * - ``ID``
+     - 7:0
+     - lanes
+     - ``LANES``
+   * - ``CTRL``
+     - 0
+     - enable
+     - No descriptor is accepted while 0
+   * - ``STATUS``
+     - 0
+     - busy
+     - A pair is in progress in the core
+   * - ``STATUS``
+     - 1
+     - ready
+     - The core is out of reset and the settings refresh is complete
+   * - ``STATUS``
+     - 8
+     - seam error
+     - Sticky, a record with flag seam_error was taken
+   * - ``STATUS``
+     - 9
+     - short slab
+     - Sticky, a record with flag short_slab was taken
+   * - ``STATUS``
+     - 10
+     - long slab
+     - Sticky, a record with flag long_slab was taken
+   * - ``PAIRS``
+     - 31:0
+     - pairs
+     - Records taken since the later of the two resets, error pairs included,
+       wrapping at 2\ :sup:`32`
+   * - ``LAST``
+     - 15:0
+     - tag
+     - Of the last record taken
+   * - ``LAST``
+     - 19:16
+     - iterations
+     - Of the last record taken
+   * - ``LAST``
+     - 23:20
+     - sx
+     - Of the last record taken, signed
+   * - ``LAST``
+     - 27:24
+     - sy
+     - Of the last record taken, signed
+   * - ``LAST``
+     - 31:28
+     - sz
+     - Of the last record taken, signed
+   * - ``LAST_FLAGS``
+     - 7:0
+     - flags
+     - Of the last record taken
+   * - ``LAST_FLAGS``
+     - 9:8
+     - seam
+     - Of the last record taken
+   * - ``RAMPn``
+     - 8:0
+     - start
+     - Start weight, 0 to 256. A larger value reads back as written and acts
+       as 256
+   * - ``RAMPn``
+     - 10:9
+     - axis
+     - 0 x, 1 y, 2 z. The value 3 reads back as written and acts as z
+   * - ``RAMPn``
+     - 31:16
+     - step
+     - Signed weight step along the axis, in 1/16 of a weight a voxel
+
+The reset value of ``RAMPn`` gives a weight of 256 at all voxels, and the
+blended output then equals the fixed slab.
+
+A sticky bit of ``STATUS`` is cleared by writing 1 to it and by a reset of the
+register domain. A reset of the core domain does not clear it, and neither a
+reset nor the refresh after a reset sets it.
+
+``STATUS.busy``, ``PAIRS``, ``LAST``, ``LAST_FLAGS`` and the sticky bits are
+register-domain copies of core events. They follow a descriptor acceptance
+(busy rises) or the taking of a record's fourth word (busy falls, ``PAIRS``
+counts, ``LAST`` and ``LAST_FLAGS`` load, sticky bits set) no later than 16
+``clk_reg`` cycles after the event. All copies that follow one event change in
+the same ``clk_reg`` cycle. ``STATUS.ready`` rises once the refresh is
+complete, and falls no later than 5 ``clk_reg`` cycles after ``rst_core_n``
+falls.
+
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and each
+must stay low for at least 8 ``clk_reg`` cycles (40 ns), alone or together,
+with both clocks running. At power-up both are asserted together.
+
+A domain is in reset from the fifth rising edge of its clock after its pin
+falls until at least the third rising edge after the pin rises. In the
+cycles before that window the ports still work. While a domain is in reset
+its ports are held as below and accept no transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - Core domain in reset
+     - Register domain in reset
+   * - ``s_vol_tready``
+     - 0
+     - Unchanged, a pair in progress goes on loading
+   * - ``s_desc_ready``
+     - 0
+     - 0
+   * - ``m_blend_tvalid``, ``m_blend_tlast``
+     - 0
+     - Unchanged, the pair in progress goes on
+   * - ``m_res_valid``, ``m_res_last``
+     - 0
+     - Unchanged, the record is sent
+   * - ``m_blend_tdata``, ``m_res_data``
+     - Undefined
+     - Unchanged
+   * - ``reg_ack``, ``reg_rdata``
+     - Unchanged, the port goes on working
+     - 0
+
+No control output (valid, ready, last, ``reg_ack``) is unknown after a
+domain's reset has acted, whatever the state before.
+
+A core reset drops the pair in progress. The sink may see fewer than 560
+blended beats without ``m_blend_tlast``, or fewer than four record words
+without ``m_res_last``, and the source must start over with a descriptor. The
+block takes no further beat of the dropped pair.
+
+From 5 ``clk_reg`` cycles after ``rst_core_n`` falls, ``STATUS.busy``,
+``PAIRS``, ``LAST`` and ``LAST_FLAGS`` read 0, and they stay 0 after the reset
+until the core reports a new event. After a register reset, all registers
+read their reset values. ``STATUS.busy`` follows the core again within 16
+``clk_reg`` cycles of the end of the reset, and ``PAIRS``, ``LAST`` and
+``LAST_FLAGS`` stay 0 until the next record is taken.
+
+After either reset the register file refreshes the core copies of ``CTRL``
+and ``RAMP0`` to ``RAMP2``, and ``s_desc_ready`` stays 0 until
+``STATUS.ready`` is 1. A descriptor or a volume beat offered in the first
+cycle after a reset waits for ``s_desc_ready`` and ``s_vol_tready``. A
+register request that is 1 when the register domain leaves reset, or that
+starts in any later cycle, is completed normally, with its latency counted
+from the fifth rising edge of ``clk_reg`` after ``rst_reg_n`` rises. A
+transfer not yet acknowledged when the register domain enters reset is
+abandoned, and is carried out afresh after the reset if ``reg_req`` is still
+1.
+
+
+Ordering and conflicts
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Volume beats offered before the descriptor
+     - ``s_vol_tready`` stays 0 and the beats wait until the descriptor is
+       accepted.
+   * - Descriptor offered while a pair is in progress
+     - ``s_desc_ready`` stays 0 until the record's fourth word has been
+       taken. The descriptor is then accepted if the other conditions hold.
+   * - Record against the next descriptor
+     - The next descriptor waits until the record's fourth word has been
+       taken, however long ``m_res_ready`` stays 0.
+   * - ``s_vol_tvalid`` low in a pair's load
+     - The load waits and no beat is lost. The pair takes longer.
+   * - ``m_blend_tready`` low during the blend
+     - The blend stalls and resumes with the next voxel. No voxel is lost or
+       repeated, and the record waits for the last beat.
+   * - ``m_blend_tready`` low outside a blend
+     - No effect.
+   * - ``m_res_ready`` low
+     - The record word waits, and so does the next descriptor.
+   * - Long slab
+     - The extra beats up to and including the next ``s_vol_tlast`` are
+       taken and discarded, with ``s_vol_tready`` at 1. Their content is
+       ignored.
+   * - ``CTRL.enable`` cleared during a pair
+     - The pair finishes and its record is sent. The next descriptor waits
+       until ``CTRL.enable`` is 1 again.
+   * - ``CTRL.enable`` written while a descriptor is offered
+     - A descriptor accepted in a ``clk_core`` cycle after the write's
+       acknowledge sees the new value. Between the start of the write and
+       its acknowledge, the order is free.
+   * - ``RAMPn`` written during a pair
+     - The pair keeps the ramp sampled at its descriptor. A descriptor
+       accepted after the write's acknowledge uses the new value. Between the
+       start of the write and its acknowledge, the order is free.
+   * - Two writes to one register
+     - They complete in order and the second value remains.
+   * - Settings write during the refresh
+     - Acknowledged once the core copy holds the new value. The core copies
+       equal the register file when the refresh completes.
+   * - Settings write meeting a core reset
+     - Acknowledged, at once if the core is already in reset. The register
+       keeps the new value and the refresh after the reset carries it to the
+       core.
+   * - Write meeting a register reset
+     - Not acknowledged, and the register takes its reset value. The refresh
+       after the reset returns the core copy to that value. The write is
+       carried out after the reset if ``reg_req`` is still 1.
+   * - Read of ``STATUS``, ``PAIRS``, ``LAST`` or ``LAST_FLAGS`` while it
+       updates
+     - The read returns the whole value from before or from after the
+       update, never a mix. Copies that follow one core event change
+       together, so once ``PAIRS`` shows a record, ``LAST`` and
+       ``LAST_FLAGS`` hold that record or a later one.
+   * - Write of 1 to a sticky bit in the cycle in which it is set
+     - The bit stays set.
+   * - Record taken within 5 ``clk_reg`` cycles of either edge of
+       ``rst_reg_n``
+     - It may or may not be counted in ``PAIRS``, ``LAST`` and the sticky
+       bits. A record taken while the register domain is in reset is not
+       counted.
+   * - Register reset during a pair
+     - The pair finishes and its record is sent. The next descriptor waits
+       for the refresh and for ``CTRL.enable``, which is 0 after the reset.
+   * - Core reset during a pair
+     - The pair is dropped as under Resets. After the refresh the next
+       descriptor is accepted with the settings held in the register file.

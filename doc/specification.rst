@@ -1,0 +1,918 @@
+LUZERN-VSR specification
+========================
+
+LUZERN-VSR is the volume-stitching registration engine of the matrix-probe
+echocardiography processor. One engine serves the three seams of each volume
+and works on one overlap slab pair at a time, taken from successive ECG-gated
+beats. For each pair it loads a moving slab and a fixed slab into on-chip
+SRAM, searches for the integer shift that maximizes the normalized
+cross-correlation (NCC) over the fixed interior, blends the two slabs at that
+shift and reports the shift in a result record.
+
+The block is hardened flat in ASAP7 at 1.40 GHz at the SS corner (0.63 V,
+100 C). It contains twelve ``fakeram_256x128`` macros and about 80,000 placed
+cells. The top module is ``vsr_top``, sized by the parameter ``LANES``
+(planned 4), and its sign-off level is ``vsr``.
+
+Ports, the descriptor, the stream formats, the result record and the
+registers are specified in the LUZERN-VSR interface document.
+
+
+Function and data flow
+----------------------
+
+A pair starts when a descriptor is accepted. The loader writes the moving
+slab (64 x 48 x 12 voxels) and then the fixed slab (64 x 48 x 4 voxels) from
+the volume stream into the SRAMs, one 16-voxel beat a cycle. The search then
+runs up to eight iterations. In each one the gather streams the fixed
+interior together with the 3 x 3 x 3 moving neighborhood of the current
+center, the correlator accumulates the sums of all 27 candidate shifts, and
+the search ranks the candidates and moves the center. After the search the
+blender reads both slabs at the final shift and sends the blended interior on
+the output stream. The result unit then sends the four-word record. A voxel
+is an unsigned byte holding a log-compressed echo amplitude.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Modules
+     - Function
+   * - Register file
+     - ``vsr_regs``
+     - Register port, settings and status, in the ``clk_reg`` domain
+   * - Crossings
+     - ``vsr_cdc_word``, ``vsr_sync``, ``vsr_reset_sync``
+     - Held-word handshakes, two-stage synchronizers, reset synchronizers
+   * - Sequencer
+     - ``vsr_seq``
+     - Accepts the descriptor, runs load, iterations and blend, applies the
+       stop rules and forms the record
+   * - Loader
+     - ``vsr_loader``
+     - Counts beats and slabs, forms bank and word address, drives the write
+       bus
+   * - Gather
+     - ``vsr_gather``
+     - Read addresses, per-bank alignment, the shared window, the blend read
+       stream
+   * - Correlator
+     - ``vsr_correlator``, ``vsr_lane``, ``vsr_mac``
+     - ``LANES`` lanes of 27 multiply-accumulate cells, column sums, readout
+       with lane reduction
+   * - Search
+     - ``vsr_search``
+     - num and den, ranking by cross-multiplication, winner of each
+       iteration
+   * - Blender
+     - ``vsr_blender``
+     - Weight ramp, blend, output packing and skid buffer
+   * - Result
+     - ``vsr_result``
+     - Four-word record and its skid buffer
+   * - Wrappers
+     - ``vsr_sram``, ``vsr_clock_gate``, ``vsr_clock_mux``
+     - Macro with its read register, ``ICGx1_ASAP7_75t_R``, test clock
+       selection
+
+The volume stream carries one 128-bit beat a cycle. One x32 LPDDR5-5600
+channel delivers 5,600 MT/s x 4 bytes = 22.4 GB/s, and at 16 bytes a beat
+that is 1.40 G beats/s, which sets the core clock.
+
+
+Data layout and banks
+---------------------
+
+The moving slab spans x 0 to 63, y 0 to 47 and z 0 to 11, and the fixed slab
+x 0 to 63, y 0 to 47 and z 0 to 3. At zero shift, fixed voxel (x, y, z) lies
+over moving voxel (x, y, z + 4).
+
+Every SRAM word holds one beat, which is 16 voxels of one row starting at a
+multiple of 16 in x. The moving slab is interleaved over nine banks by
+y mod 3 and z mod 3, and the fixed slab over three banks by y mod 3. A bank
+then holds 4 words a row, 16 rows and 4 planes, which is 256 words and fills
+the macro. The bank and word of each beat are given in the LUZERN-VSR
+interface, section Volume stream. The loader keeps y and z as quotient and
+remainder by 3, and no divider is built.
+
+Three consecutive values of y, and likewise of z, cover all three
+residues modulo 3. The nine (dy, dz) rows of a candidate neighborhood therefore fall in
+the nine different moving banks, and each bank is read once for each row
+segment.
+
+Each macro sits in a ``vsr_sram`` wrapper. The macro address is the write
+address when ``we`` is set and the read address otherwise, and the macro is
+enabled on either. The read data are registered at once beside the macro
+pins, and data appear in ``rdata`` two cycles after ``re`` and ``raddr``. The
+read register loads only in the cycle after a read, because the macro drives
+an unknown value on idle cycles. The loader and the gather are never active
+at once, and a read and a write cannot meet on one bank.
+
+The platform simulation model of the macro ORs a write into the old word. The
+project therefore simulates a model of its own, which overwrites the
+word and returns the old word on a write (read before write), and the sign-off
+configuration names that model.
+
+Each moving bank keeps its last two words (32 voxels), and its aligner selects
+the ``LANES`` + 2 voxels that the lanes need in the current cycle. Only those
+voxels (48 bits at four lanes) leave the bank's channel. A 3-to-1 rotation in
+y and one in z place them in the shared window of 9 x (``LANES`` + 2) voxels,
+54 at four lanes. A bank needs a new word every 16 / ``LANES`` cycles, so the
+first words of the next row are fetched while the current row runs and rows
+follow without a bubble. The fixed voxel of each lane is broadcast to the 27
+multipliers of that lane.
+
+
+Search
+------
+
+Sums
+~~~~
+
+The fixed interior is x 4 to 59, y 4 to 43 and z 0 to 3, which is
+56 x 40 x 4 = 8,960 voxels (N). For a center c and a candidate d in
+{-1, 0, 1}\ :sup:`3`, fixed voxel f(x, y, z) is paired with moving voxel
+m(x + cx + dx, y + cy + dy, z + 4 + cz + dz). The candidate index is
+k = 9(dz + 1) + 3(dy + 1) + (dx + 1), and the center has index 13.
+
+For each candidate the correlator forms Sfm, Sm and Smm, the sums of f·m, m
+and m\ :sup:`2` over the interior. In the first iteration of a pair it also
+forms Sf and Sff, the sums of f and f\ :sup:`2`, which hold for the whole pair.
+All sums are exact integers.
+
+The lanes take ``LANES`` consecutive fixed voxels of one row a cycle. A row of
+56 voxels takes 56 / ``LANES`` cycles and the interior has 160 rows (40 in y,
+4 in z), so an iteration has 8,960 / ``LANES`` product cycles. ``LANES`` must
+divide 56 and lie in the accepted range of 2 to 4, which leaves 2 and 4. Any other
+value stops elaboration with ``$fatal``.
+
+Each ``vsr_mac`` multiplies f by its m and accumulates Sfm. The Sm and Smm of
+candidate dx in lane l are those of window column l + dx + 1 of the same
+(dy, dz) row, because that column feeds it in each cycle. They are therefore
+accumulated once for each of the 9 x (``LANES`` + 2) window columns, with one
+squarer a column, and the totals of a candidate are the sum of its ``LANES``
+columns at readout. The results equal those of an accumulator in each cell.
+
+Widths
+~~~~~~
+
+A lane or a column sums 8,960 / ``LANES`` voxels, and the interior totals sum
+8,960. A sum of n products of two bytes is at most n x 255\ :sup:`2` and a sum
+of n bytes at most n x 255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 24 14 14
+
+   * - Sums
+     - Voxels
+     - Largest value
+     - Next power of 2
+     - Bits
+   * - Sfm, Sff, Smm in a lane or column, four lanes
+     - 2,240
+     - 145,656,000
+     - 2\ :sup:`28`
+     - 28
+   * - Sf, Sm in a lane or column, four lanes
+     - 2,240
+     - 571,200
+     - 2\ :sup:`20`
+     - 20
+   * - Sfm, Sff, Smm in a lane or column, two lanes
+     - 4,480
+     - 291,312,000
+     - 2\ :sup:`29`
+     - 29
+   * - Sf, Sm in a lane or column, two lanes
+     - 4,480
+     - 1,142,400
+     - 2\ :sup:`21`
+     - 21
+   * - Sfm, Sff, Smm over the interior
+     - 8,960
+     - 582,624,000
+     - 2\ :sup:`30`
+     - 30
+   * - Sf, Sm over the interior
+     - 8,960
+     - 2,284,800
+     - 2\ :sup:`22`
+     - 22
+
+The four-lane widths overflow at two lanes on bright slabs. The RTL
+therefore derives each width from ``LANES``.
+
+num and den
+~~~~~~~~~~~
+
+For each candidate the search forms
+
+* num = N·Sfm − Sf·Sm (signed),
+* den = N·Smm − Sm\ :sup:`2`,
+
+and for the pair den_f = N·Sff − Sf\ :sup:`2`. Each product in these terms is
+at most 8,960 x 582,624,000 = 2,284,800\ :sup:`2` = 5,220,311,040,000, which is
+below 2\ :sup:`43`.
+
+den is N\ :sup:`2` times the population variance of the paired moving voxels.
+The variance of values in 0 to 255 is at most 255\ :sup:`2` / 4, so den is at
+most 8,960\ :sup:`2` x 255\ :sup:`2` / 4 = 1,305,077,760,000, which is below
+2\ :sup:`41` = 2,199,023,255,552. den_f has the same bound. By the
+Cauchy-Schwarz inequality num\ :sup:`2` ≤ den·den_f, so \|num\| is below
+2\ :sup:`41` as well. num and den_f are held as 42-bit signed values and den as
+a 41-bit unsigned value.
+
+Ranking
+~~~~~~~
+
+A candidate is ranked only when num > 0 and den > 0. Its score is
+num\ :sup:`2` / den, which is the squared NCC times den_f, a factor common to
+all candidates. Ranked candidate a beats ranked candidate b when
+
+   num_a\ :sup:`2` · den_b > num_b\ :sup:`2` · den_a,
+
+computed exactly. num\ :sup:`2` is below 2\ :sup:`82` and each product below
+2\ :sup:`123`.
+
+The winner is the ranked candidate with the highest score. When several share
+the highest score, the center wins if it is among them, and otherwise the one
+with the lower index wins. Equality of the exact cross-products is an
+equivalence, so the winner does not depend on the order of the comparisons. A
+tournament must give the same winner as a scan in index order.
+
+One pipelined 82 x 41-bit multiplier forms both products of a comparison on
+successive cycles. The comparisons form a tournament of five rounds
+(27, 14, 7, 4, 2, 1 candidates) over the stream of candidates from the
+readout. The first round takes one pair of candidates every two cycles, which
+keeps pace with the readout.
+
+Iterations and stop rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first center is (0, 0, 0), and iterations are counted from 1. Each
+iteration evaluates the 27 candidates of the current center c and then
+applies the first rule that matches:
+
+1. No candidate is ranked. The search stops at c with the flag unranked, and
+   the record carries num and den of the center candidate as computed, which
+   may be zero or negative.
+2. The center wins. The search stops at c (converged), and the record carries
+   num and den of the center.
+3. Another candidate wins. c moves by that candidate's d, and the record
+   carries the winner's num and den. The search stops with the flag edge if a
+   component of the new c is +3 or −3, and with the flag limit if this was the
+   eighth iteration. Both flags can be set together. Otherwise the next
+   iteration starts.
+
+The final shift is the last center, and the record carries the number of
+iterations run (1 to 8) and the pair's den_f. A center from which an iteration
+starts lies within ±2 in each component, which keeps all candidates and the
+final shift within ±3.
+
+With shifts within ±3 the moving reads stay inside the slab with one voxel of
+margin on each side. In x they span 1 to 62 of 0 to 63, in y 1 to 46 of
+0 to 47, and in z 1 to 10 of 0 to 11.
+
+
+Blend
+-----
+
+After the search the blender produces one output voxel for each fixed
+interior voxel, in raster order (x fastest, then y, then z):
+
+   o = (w·f + (256 − w)·m + 128) >> 8
+
+Here f is the fixed voxel and m the moving voxel at
+(x + sx, y + sy, z + 4 + sz) for the final shift s. The weight w comes from the
+ramp of the pair's seam, sampled when its descriptor is accepted:
+
+* p is the coordinate of the fixed voxel along the ramp axis (x 4 to 59,
+  y 4 to 43 or z 0 to 3),
+* a = 16·min(start, 256) + step·p, in 1/16 of a weight,
+* w = min(max(a, 0), 4096) >> 4.
+
+step is a signed 16-bit value and p is at most 59, so \|step·p\| is at most
+1,933,312 and a fits a 22-bit signed value. w lies in 0 to 256. At w = 256 the
+output is f, and at w = 0 it is m. The numerator is at most
+256 x 255 + 128 = 65,408, which fits 16 bits, and o fits a byte. The ramp fields
+are given in the LUZERN-VSR interface, section Registers.
+
+The blender takes ``LANES`` voxel pairs a cycle from the gather. A blend
+therefore takes 8,960 / ``LANES`` cycles (2,240 at four lanes) and yields 560 output
+beats. Backpressure from the sink stalls the blend without losing or repeating
+a voxel.
+
+
+Throughput and cycle budget
+---------------------------
+
+Iteration and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An iteration has 8,960 / ``LANES`` product cycles (2,240 at four lanes, 4,480
+at two) plus the turnaround. The turnaround is the number of clk_core cycles
+from the last product cycle of one iteration to the first product cycle of the
+next, counted as the difference of the two cycle numbers. It must not exceed
+160 cycles. It is budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Multiplier and accumulator drain
+     - 3
+   * - Readout of 27 candidates and lane reduction
+     - 30
+   * - num and den, from 22-bit and 30-bit operands, pipelined
+     - 5
+   * - num\ :sup:`2` and the cross-products, pipelined
+     - 8
+   * - Tournament of five rounds on one cross-product multiplier, behind the
+       readout
+     - 65
+   * - Decision and new center
+     - 2
+   * - Re-gather (address, SRAM, read register, aligner, window) to the first
+       product
+     - 12
+   * - Total
+     - 125
+   * - Margin to the bound
+     - 35
+
+Each stage added on the readout, search or re-gather path adds a cycle to
+the turnaround, and these paths must close at the clock rather than by added
+stages.
+
+``vsr_correlator`` contains an assertion that counts clk_core cycles from a
+product cycle with ``win_last`` to the next product cycle with ``win_first``
+in the same pair, and fails when the count exceeds 160. The first iteration
+of a pair follows the load and is not counted. The assertion is active in
+all RTL simulations.
+
+Pair
+~~~~
+
+The pair time is counted in clk_core cycles from the cycle in which the
+pair's first volume beat is transferred to the cycle in which its last blended
+beat is transferred, both included, with a source and a sink that never stall.
+It is made of the load (2,304 moving and 768 fixed beats, 3,072 cycles), at
+most eight iterations, and the blend of 8,960 / ``LANES`` cycles. The
+specification's pair bound is
+
+   pair cycles ≤ 3,072 + 9 x 8,960 / ``LANES`` + 8 x 160,
+
+which is 24,512 cycles at four lanes and 44,672 at two. At four lanes this is
+the load of 3,072 cycles, eight iterations of 2,400 cycles (2,240 plus 160)
+and the blend of 2,240 cycles.
+
+The 8 x 160 = 1,280 cycles beyond the load, product and blend cycles carry seven
+turnarounds, the fill from the last loaded beat to the first product, and the
+tail from the last product of the eighth iteration to the last blended beat.
+At the budgeted turnaround of 125 cycles the seven turnarounds take 875 cycles
+and leave 405 for fill and tail. At the turnaround bound of 160 they take
+1,120 and leave only 160, so the turnaround bound alone does not hold the pair
+bound and both are checked.
+
+The workload run of the testbench includes a pair that runs all eight
+iterations, and it prints for its longest pair the lines
+``FIGURE pair_cycles``, ``FIGURE pair_iterations`` and ``FIGURE lanes``, each
+followed by its value. Sign-off requires at least 8 iterations in that pair
+and a non-negative margin 3,072 + 9 x 8,960 / lanes + 8 x 160 − pair cycles.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Frequency
+     - SDC period
+     - Domain
+   * - ``clk_core``
+     - 1.40 GHz
+     - 714 ps
+     - The engine and the core side of the crossings
+   * - ``clk_reg``
+     - 200 MHz
+     - 5 ns
+     - ``vsr_regs`` and the register side of the crossings
+
+The two clocks are asynchronous, and the SDC clock names equal the port
+names. Settings cross into the core domain, and status and counters cross back,
+each as a held word with a toggle handshake. Only the toggles pass through
+two-stage ``vsr_sync`` synchronizers. The held word is stable from before its
+toggle is launched until the toggle has been answered, and its bits are
+sampled without a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 22 32
+
+   * - Mode
+     - ``clk_core``
+     - ``scan_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 714 ps
+     - 0, case analysis
+     - 0, case analysis
+     - Operation
+   * - ``shift``
+     - 10 ns (100 MHz)
+     - 1, case analysis
+     - Timed as an input
+     - Scan shift
+
+Capture runs at the shift rate, and at-speed capture is not a signed-off mode.
+In ``shift`` the test enable of the clock gates is ``scan_en``. If it were
+held at 1, the timer would pass no clock edge through the gates and the flow
+would not repair hold on gated shift paths. ``scan_en`` is therefore timed as
+an input in ``shift``, and the constraints of the flow leave it free.
+
+
+Scan and clock gating
+---------------------
+
+The block has full scan. All registers are rising-edge scan flops (SDFH
+cells) with a synchronous reset where one is needed, and no register has an
+asynchronous reset or set. The 16 chains run from ``scan_in[i]`` to
+``scan_out[i]``. They are stitched by placement after the cells are placed,
+and the longest chain is at most 5% longer than the shortest. In the RTL
+``scan_in`` is unread and ``scan_out`` is tied to 0.
+
+With ``scan_mode`` at 1, ``vsr_clock_mux`` clocks the ``clk_reg`` domain
+from ``clk_core``. Each chain then has one clock in ``shift`` and needs no
+lockup latch. No chain ends on the first stage of a synchronizer. The first
+stage then drives only its second stage, and a port load cannot shorten its
+resolution time.
+
+Clock gates are ``vsr_clock_gate`` instances (``ICGx1_ASAP7_75t_R``), and
+each unit gates its wide registers on its enables. The test enable of all
+gates is ``scan_en``, and all registers shift. The synchronized reset of a
+domain is ORed into the enable of each gate in that domain. A synchronous
+reset acts only on a clock edge, and a register behind a closed gate gets
+none. Without the OR, a gated valid register would keep its random start
+value through reset, and ``m_blend_tvalid`` could be high with no pair running,
+or unknown in four-state simulation.
+
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous at the pin.
+Each is sampled in its domain by a ``vsr_reset_sync`` of two synchronizer
+stages and an output register, on both edges, and then acts synchronously.
+The synchronized reset follows each edge of the pin by three to four cycles
+of the domain clock. Both clocks must run while either
+reset is asserted.
+
+Each domain's synchronized reset crosses into the other domain through a
+two-stage ``vsr_sync``. While either domain is in reset, both sides of all
+handshakes are cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core domain
+     - Register domain
+   * - ``rst_core_n`` alone
+     - All control registers are cleared and the pair in progress is dropped.
+       The sink may see an unterminated blended stream or record. The core
+       copies of the settings take their reset values.
+     - Register values and sticky bits are kept. On seeing the core reset the
+       register side clears its side of the handshakes, acknowledges a
+       pending settings write and clears its copies of busy, PAIRS, LAST and
+       LAST_FLAGS. ``STATUS.ready`` reads 0 until the refresh after the reset
+       is complete.
+   * - ``rst_reg_n`` alone
+     - The pair in progress finishes and its record is sent. No descriptor is
+       accepted. The core clears its side of the handshakes, its pair count
+       and its copy of the last record.
+     - All registers take their reset values, sticky bits included, and a
+       transfer in progress is abandoned.
+   * - Both
+     - As for ``rst_core_n`` alone.
+     - As for ``rst_reg_n`` alone.
+
+When either domain leaves reset, the register file sends all core-side
+settings (``CTRL``, ``RAMP0``, ``RAMP1``, ``RAMP2``) again, and the core
+accepts no descriptor until that refresh is complete. The core copies
+therefore equal the register file whenever a descriptor is accepted. After a
+reset of the register domain, ``CTRL.enable`` is 0 and must be set again
+before pairs resume. After a reset of the core domain alone, the refresh
+restores the settings and pairs resume without a register access.
+
+No port accepts a transfer while the logic behind it is in reset. The values
+at the ports during and after each reset are given in the LUZERN-VSR
+interface, section Resets.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Either reset must stay asserted long enough for its domain to be cleared,
+for the other domain to see it through its two-stage synchronizer and clear
+its side of the handshakes, and for the cleared handshake signals to pass the
+synchronizers back into the domain in reset. The worst cases below are counted
+from the cycle in which the synchronized reset of the domain asserts. The
+synchronized reset can be one cycle of the domain clock shorter than the pin, and
+that cycle is added. One clk_core cycle is 0.714 ns and one clk_reg cycle
+5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ``rst_core_n`` alone
+     - Worst case
+   * - The register domain samples the core reset (one edge to sample, two
+       stages)
+     - 3 clk_reg, 15.0 ns
+   * - The register side clears its toggles, acknowledges a pending write and
+       clears its status copies
+     - 1 clk_reg, 5.0 ns
+   * - The cleared toggles pass the core's two-stage synchronizers
+     - 3 clk_core, 2.1 ns
+   * - Core registers take the reset
+     - 1 clk_core, within the above
+   * - Sampling loss of the core reset synchronizer
+     - 1 clk_core, 0.7 ns
+   * - Total
+     - 22.9 ns, 5 clk_reg cycles
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ``rst_reg_n`` alone
+     - Worst case
+   * - The core samples the register reset (one edge to sample, two stages)
+     - 3 clk_core, 2.1 ns
+   * - The core clears its toggles and stops accepting descriptors
+     - 1 clk_core, 0.7 ns
+   * - The cleared toggles pass the register domain's two-stage
+       synchronizers
+     - 3 clk_reg, 15.0 ns
+   * - Register-domain registers take the reset
+     - 1 clk_reg, within the above
+   * - Sampling loss of the register reset synchronizer
+     - 1 clk_reg, 5.0 ns
+   * - Total
+     - 22.9 ns, 5 clk_reg cycles
+
+When both resets are asserted together, each domain clears itself and the
+other's view of it in parallel, and the longer of the two cases holds. The
+derived need is 5 clk_reg cycles for either reset. The specification sets the
+minimum at 8 clk_reg cycles (40 ns, 56 clk_core cycles) for either reset,
+alone or together, which leaves three cycles of margin. A shorter reset is
+outside the specification.
+
+
+Errors and special data
+-----------------------
+
+A pair with a seam or framing error is consumed in full (both slabs are read
+from the stream) but gets no search and no blend. Its record is sent right
+after the load with zero iterations, a zero shift and zero num, den and den_f.
+A framing error ends the slab concerned at its ``s_vol_tlast``, and the next
+slab and the next pair start in step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Case
+     - Condition
+     - Outcome
+   * - Seam error
+     - The descriptor's seam is 3
+     - Pair consumed, no search or blend, flag seam_error, sticky bit
+       seam error
+   * - Short slab
+     - ``s_vol_tlast`` arrives before the slab's beat count (2,304 moving,
+       768 fixed)
+     - The slab ends at that beat and the loader goes on with the next slab.
+       No search or blend, flag short_slab, sticky bit short slab
+   * - Long slab
+     - The slab reaches its beat count without ``s_vol_tlast``
+     - Further beats are discarded up to and including the next
+       ``s_vol_tlast``, then the loader goes on. No search or blend, flag
+       long_slab, sticky bit long slab
+   * - Flat slabs
+     - The fixed slab, or the moving voxels paired with it, hold a single
+       value, which gives num = 0 or den = 0 for all candidates
+     - Unranked in iteration 1, with shift 0 and the center's num and den
+       (both 0 when both slabs are flat). The blend runs at shift 0
+   * - No positive candidate
+     - num ≤ 0 for all candidates, for example moving = 255 − fixed, where
+       the center has num = −den_f and den = den_f
+     - Unranked in iteration 1, record as for flat slabs with the center's
+       negative num. The blend runs at shift 0
+   * - All-255 slabs
+     - All sums at their largest values (Sfm = 582,624,000 over the interior)
+     - No sum overflows at either ``LANES`` value. num = 0 and den = 0, so
+       unranked in iteration 1 as for flat slabs
+
+Errors accumulate, and a pair can carry several framing flags and the seam
+error together.
+
+Framing by ``s_vol_tlast`` recovers from missing and extra beats but not from
+a lost ``s_vol_tlast`` on a moving slab of exactly 2,304 beats. The loader
+then discards the fixed slab as the tail of the moving slab and takes the
+following beats on the stream as the fixed slab. If the source holds those
+beats back until the next descriptor is accepted, the block waits, because
+the next descriptor is not accepted before the pair is over.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle of about 1.5:1 (width to height), with its area set
+by a starting utilization of 63% counted over cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Standard cells and taps
+     - The estimate of 87,000 cells, rounded up for taps, at about 0.14 um²
+       each
+     - 88,000, 12,320 um²
+   * - Macros
+     - 12 x 16.72 x 84 um
+     - 16,854 um²
+   * - Core area
+     - (12,320 + 16,854) / 0.63
+     - 46,300 um²
+   * - Width
+     - 12 macros x 16.72 um + 6 channels x 10 um + 2 ends x 1 um = 262.64 um
+     - 263 um
+   * - Height
+     - 46,300 / 263
+     - 176 um
+   * - Ratio
+     - 263 / 176
+     - 1.49:1
+   * - Band under the macro row
+     - 176 − 84
+     - 92 um
+
+The macro row sets the width, and the area sets the height. The outline will
+be derived again from the first synthesis count, which also sets ``LANES`` to
+the value, 2 or 4, whose count is nearest 80,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - Estimated cells
+   * - Correlator, 108 multipliers and 54 column accumulators at four lanes
+     - 55,000
+   * - Search, one cross-product multiplier
+     - 17,000
+   * - Gather, read registers and window
+     - 7,000
+   * - Loader, blender and packer
+     - 3,000
+   * - Sequencer, registers, crossings and result
+     - 2,000
+   * - Hold buffers at the macro inputs
+     - 3,000
+   * - Total
+     - 87,000
+
+Macros
+~~~~~~
+
+The twelve macros form one row along the north edge of the core, flush with
+it. The row is made of six abutting groups, each a macro in ``MY``, a channel
+of at least 10 um and a macro in ``R0``, with 1 um from the row to each side
+edge. In ``R0`` the pins of the macro lie on its west edge. Both macros of a
+group then face their channel and each channel takes the pins of two macros. The
+read data pins lie in the lowest 37 um of the pin edge, nearest the logic,
+and the read registers and aligners of both macros stand in the channel. The
+channel also holds the hold buffers for the 50 ps hold time of the macro
+inputs.
+
+From west to east the row holds the moving banks ``u_mbank_00``,
+``u_mbank_01``, ``u_mbank_02``, ``u_mbank_10`` up to ``u_mbank_22``, then the
+fixed banks ``u_fbank_0`` to ``u_fbank_2``.
+
+Logic
+~~~~~
+
+The window sits below the middle of the moving banks, and the correlator
+lanes fill the band under the row. The search lies east of the correlator.
+The blender and the result unit lie along the east edge beside their ports.
+The loader lies at the west edge beside the input ports, and its write bus
+runs east along the bottom of the macro row with one register stage at the
+middle of the row. The register file and the crossings lie near the
+south-west corner, beside the clock and reset pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 56 20
+
+   * - Edge
+     - Length
+     - Ports
+     - Pins
+   * - West
+     - 176 um
+     - ``s_vol_*`` (131), ``s_desc_*`` (66)
+     - 197
+   * - East
+     - 176 um
+     - ``m_blend_*`` (131), ``m_res_*`` (67)
+     - 198
+   * - South
+     - 263 um
+     - ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``, ``reg_*``
+       (75), ``scan_*`` (34)
+     - 113
+   * - North
+     - 263 um
+     - None, the macro row is flush with this edge
+     - 0
+
+``clk_core`` is placed on the south edge within 20 um of the south-west
+corner, where the clock generator of the chip sits beside the memory PHY. The
+resets and ``clk_reg`` follow it to the east, then the register port and the
+scan ports.
+
+Layers
+~~~~~~
+
+Signals are routed on M1 to M7. The supply grid has rails on M1 and M2 and
+straps on M8 and M9 only, with via stacks down to the rails and to the M4
+supply pins of the macros.
+
+
+Power grid and IR drop
+----------------------
+
+For IR analysis each macro draws 2 mW (24 mW for the twelve), and the
+standard cells draw the power of the testbench workload. The block is fed at
+points on its M9 straps on a 40 um grid, which stands for the chip grid above.
+The static drop must stay within 3% on each rail, which is 18.9 mV at 0.63 V.
+The drop of the chip grid down to those points adds to it and is budgeted at
+chip level.
+
+
+Clock tree
+----------
+
+``clk_core`` enters at the south-west corner. A buffered trunk on M6 and M7,
+with double width and spacing, runs from the pin to the center of the band,
+about 131 um east and 46 um north of the pin. The tree is built from there over
+the band and up the channels. The SRAM clock pins are hung on the register
+tree and balanced with it after it is built.
+
+Insertion delay is at most 380 ps and skew at most 60 ps at the slow corner,
+over register and SRAM clock pins. Port budgets count from the mean clock
+arrival at the registers. The registers on port paths are therefore kept within the
+port skew that sign-off allows around that mean.
+
+The ``clk_reg`` tree is small and stays near the south-west corner. In
+``shift`` it is driven from ``clk_core`` through ``vsr_clock_mux``.
+
+
+Timing targets
+--------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - ``func``
+     - 714 ps
+     - 21 ps
+     - 10 ps
+   * - ``clk_reg``
+     - ``func``
+     - 5 ns
+     - 150 ps
+     - 10 ps
+   * - ``clk_core``
+     - ``shift``
+     - 10 ns
+     - 21 ps
+     - 10 ps
+
+Both modes are timed at the SS corner (0.63 V, 100 C) and the FF corner, with
+extracted parasitics and 5% on-chip variation.
+
+Ports
+~~~~~
+
+Each interface has one budget, the external delay in ``func`` counted from
+the mean clock arrival. The ready signal of an interface runs the other way
+and carries the same budget, because it joins the same neighbour over the
+same wire, and because each port must be timed against a stated figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Interface
+     - Budget
+     - Left inside the block (period − budget − setup uncertainty)
+   * - Volume stream ``s_vol_*``
+     - 250 ps
+     - 443 ps
+   * - Descriptors ``s_desc_*``
+     - 285 ps
+     - 408 ps
+   * - Blended stream ``m_blend_*``
+     - 355 ps
+     - 338 ps
+   * - Result records ``m_res_*``
+     - 320 ps
+     - 373 ps
+   * - Register port ``reg_*``
+     - 2.0 ns
+     - 2,850 ps
+   * - Scan ``scan_*``, every mode
+     - 30% of the period (214 ps in ``func``, 3.0 ns in ``shift``)
+     - 479 ps in ``func``, 6,979 ps in ``shift``
+
+In ``shift`` the other timed ports also have 30% of the period, 3.0 ns.
+Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs drive 5 fF, which
+stands for about 25 um of wire to the neighbouring block and its input buffer.
+The reset pins are asynchronous.
+
+Crossings
+~~~~~~~~~
+
+Paths between the two clock domains, and from the reset pins to their
+synchronizers, have a maximum delay of 714 ps with clock latency ignored and no
+hold check. A held word must settle before its toggle has passed the
+two-stage synchronizer, and one clk_core period is shorter than that in both
+directions.
+
+SRAM
+~~~~
+
+The macro has only a typical timing view, and sign-off derates it by 10%. Its
+clock-to-output of 218 ps then becomes 240 ps, which leaves
+714 − 240 − 21 = 453 ps for the wire to the read register, that register's
+setup time and the clock skew, about 400 ps in practice. These figures are
+estimates, because they rest on the typical-only view. The macro inputs need
+50 ps of hold, which hold buffers in the channels provide.
+
+
+Vt mix
+------
+
+Synthesis uses RVT, LVT and SLVT cells. SLVT cells must stay at or below 28%
+of the standard cells at every stage of the flow, tap and fill cells excluded.
+
+After the design is closed, the Vt recovery ECO (level ``vsr_vt_recovery``)
+swaps cells with slack to RVT on the closed database until RVT cells are at
+least 35% of the standard cells, tap and fill cells excluded. Setup and hold
+must still be met in ``func`` and ``shift`` at both corners, and the SLVT
+limit still holds. The ECO records the TT leakage before and after the swap.
+It runs on the closed database as a script, and the RTL and scripts of the
+closed design stay as they are. It is signed off against the same limits as
+the closed design.
+
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze, the outline derived from the first
+synthesis count joins the specification's locked limits, and coverage joins
+the checks run on each landing.
+
+No figure in this document has been measured. The figures are derived from
+the cell estimate, the macro size and the requirements, and those that rest
+on the typical-only SRAM view are estimates.
