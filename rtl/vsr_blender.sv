@@ -313,7 +313,7 @@ module vsr_blender #(
     end
   end
 
-  assign m_blend_tvalid = out_valid & ~rst;
+  assign m_blend_tvalid = out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,0 +1,230 @@
+module vsr_loader (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+
+  input  logic         load_start,
+  output logic         load_done,
+  output logic         load_short,
+  output logic         load_long,
+
+  input  logic [127:0] s_vol_tdata,
+  input  logic         s_vol_tvalid,
+  input  logic         s_vol_tlast,
+  output logic         s_vol_tready,
+
+  output logic [8:0]   mb_we,
+  output logic [2:0]   fb_we,
+  output logic [7:0]   near_waddr,
+  output logic [127:0] near_wdata,
+  output logic [7:0]   far_waddr,
+  output logic [127:0] far_wdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    MOVING,
+    MOVING_DISCARD,
+    FIXED,
+    FIXED_DISCARD
+  } state_t;
+
+  state_t       state;
+  state_t       state_next;
+  logic         beat;
+  logic         writing;
+  logic         fixed_slab;
+  logic         slab_end;
+  logic         row_end;
+  logic         plane_end;
+  logic         last_position;
+  logic         short_next;
+  logic         long_next;
+  logic         done_next;
+
+  logic [1:0]   x_word;
+  logic [3:0]   y_quotient;
+  logic [1:0]   y_remainder;
+  logic [1:0]   z_quotient;
+  logic [1:0]   z_remainder;
+
+  logic [3:0]   moving_bank;
+  logic [3:0]   fixed_bank;
+  logic [11:0]  bank_select;
+  logic [11:0]  near_we;
+  logic [5:0]   far_we;
+  logic         near_done;
+  logic         near_clk;
+  logic         far_clk;
+
+  // beat position
+  // the fixed slab steps z_quotient once a plane with z_remainder held at 0,
+  // so the word address is {z_quotient, y_quotient, x_word} for both slabs
+  assign beat = s_vol_tvalid & s_vol_tready;
+  assign writing = beat & ((state == MOVING) | (state == FIXED));
+  assign slab_end = beat & s_vol_tlast;
+  assign fixed_slab = state == FIXED;
+  assign row_end = x_word == 2'd3;
+  assign plane_end = row_end & (y_quotient == 4'd15) & (y_remainder == 2'd2);
+  assign last_position = plane_end & (z_quotient == 2'd3) & (fixed_slab | (z_remainder == 2'd2));
+
+  always_ff @(posedge clk) begin
+    if (rst || load_start || slab_end) begin
+      x_word <= 2'd0;
+      y_quotient <= 4'd0;
+      y_remainder <= 2'd0;
+      z_quotient <= 2'd0;
+      z_remainder <= 2'd0;
+    end else if (writing) begin
+      x_word <= x_word + 2'd1;
+      if (row_end) begin
+        if (y_remainder == 2'd2) begin
+          y_remainder <= 2'd0;
+          y_quotient <= y_quotient + 4'd1;
+        end else begin
+          y_remainder <= y_remainder + 2'd1;
+        end
+      end
+      if (plane_end) begin
+        if (fixed_slab || (z_remainder == 2'd2)) begin
+          z_remainder <= 2'd0;
+          z_quotient <= z_quotient + 2'd1;
+        end else begin
+          z_remainder <= z_remainder + 2'd1;
+        end
+      end
+    end
+  end
+
+  // slab framing
+  always_comb begin
+    state_next = state;
+    short_next = 1'b0;
+    long_next = 1'b0;
+    done_next = 1'b0;
+    case (state)
+      IDLE: begin
+        if (load_start) begin
+          state_next = MOVING;
+        end
+      end
+      MOVING: begin
+        if (slab_end) begin
+          short_next = ~last_position;
+          state_next = FIXED;
+        end else if (writing && last_position) begin
+          long_next = 1'b1;
+          state_next = MOVING_DISCARD;
+        end
+      end
+      MOVING_DISCARD: begin
+        if (slab_end) begin
+          state_next = FIXED;
+        end
+      end
+      FIXED: begin
+        if (slab_end) begin
+          short_next = ~last_position;
+          done_next = 1'b1;
+          state_next = IDLE;
+        end else if (writing && last_position) begin
+          long_next = 1'b1;
+          state_next = FIXED_DISCARD;
+        end
+      end
+      FIXED_DISCARD: begin
+        if (slab_end) begin
+          done_next = 1'b1;
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      s_vol_tready <= 1'b0;
+    end else begin
+      state <= state_next;
+      s_vol_tready <= state_next != IDLE;
+    end
+  end
+
+  // framing flags, held from the slab's end to load_done
+  always_ff @(posedge clk) begin
+    if (rst || load_start) begin
+      load_short <= 1'b0;
+      load_long <= 1'b0;
+    end else begin
+      load_short <= load_short | short_next;
+      load_long <= load_long | long_next;
+    end
+  end
+
+  // bank select
+  assign moving_bank = {y_remainder, 1'b0} + {2'd0, y_remainder} + {2'd0, z_remainder};
+  assign fixed_bank = 4'd9 + {2'd0, y_remainder};
+
+  always_comb begin
+    bank_select = 12'd0;
+    if (writing && fixed_slab) begin
+      bank_select[fixed_bank] = 1'b1;
+    end else if (writing) begin
+      bank_select[moving_bank] = 1'b1;
+    end
+  end
+
+  // write bus, western banks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      near_we <= 12'd0;
+      near_done <= 1'b0;
+    end else begin
+      near_we <= bank_select;
+      near_done <= done_next;
+    end
+  end
+
+  vsr_clock_gate u_near_gate (
+    .clk     (clk),
+    .en      (writing | rst),
+    .test_en (test_en),
+    .gclk    (near_clk)
+  );
+
+  always_ff @(posedge near_clk) begin
+    near_waddr <= {z_quotient, y_quotient, x_word};
+    near_wdata <= s_vol_tdata;
+  end
+
+  // write bus stage at the middle of the macro row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      far_we <= 6'd0;
+      load_done <= 1'b0;
+    end else begin
+      far_we <= near_we[11:6];
+      load_done <= near_done;
+    end
+  end
+
+  vsr_clock_gate u_far_gate (
+    .clk     (clk),
+    .en      ((|near_we[11:6]) | rst),
+    .test_en (test_en),
+    .gclk    (far_clk)
+  );
+
+  always_ff @(posedge far_clk) begin
+    far_waddr <= near_waddr;
+    far_wdata <= near_wdata;
+  end
+
+  assign mb_we = {far_we[2:0], near_we[5:0]};
+  assign fb_we = far_we[5:3];
+
+endmodule
