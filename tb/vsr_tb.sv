@@ -1,0 +1,1781 @@
+module vsr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vsr_tb_pkg::*;
+
+  localparam realtime REG_PERIOD = 5.0;
+  localparam realtime REG_PHASE = 1.093;
+  localparam realtime RESET_LENGTH = 8 * REG_PERIOD;
+
+  localparam int CASES = 11;
+  localparam int CASE_WALK8 = 0;
+  localparam int CASE_EDGE3 = 1;
+  localparam int CASE_CONV_FAST = 2;
+  localparam int CASE_SMOOTH = 3;
+  localparam int CASE_FLAT = 4;
+  localparam int CASE_NEGATIVE = 5;
+  localparam int CASE_BRIGHT = 6;
+  localparam int CASE_RAMP_Y = 7;
+  localparam int CASE_RAMP_Z = 8;
+  localparam int CASE_TIE = 9;
+  localparam int CASE_WALK8_EDGE = 10;
+
+  localparam int PAIR_QUEUED = 0;
+  localparam int PAIR_ACCEPTED = 1;
+  localparam int PAIR_DONE = 2;
+  localparam int PAIR_DROPPED = 3;
+
+  localparam int STREAM_MAIN = 0;
+  localparam int STREAM_VOLUME = 1;
+  localparam int STREAM_DESCRIPTOR = 2;
+  localparam int STREAM_BLEND = 3;
+  localparam int STREAM_RECORD = 4;
+  localparam int STREAM_REGISTER = 5;
+
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_UNKNOWN = 2;
+
+  // ports
+  logic clk_core;
+  logic rst_core_n;
+  logic clk_reg;
+  logic rst_reg_n;
+  logic [127:0] s_vol_tdata;
+  logic s_vol_tvalid;
+  logic s_vol_tlast;
+  wire s_vol_tready;
+  logic [63:0] s_desc_data;
+  logic s_desc_valid;
+  wire s_desc_ready;
+  wire [127:0] m_blend_tdata;
+  wire m_blend_tvalid;
+  wire m_blend_tlast;
+  logic m_blend_tready;
+  wire [63:0] m_res_data;
+  wire m_res_valid;
+  wire m_res_last;
+  logic m_res_ready;
+  logic reg_req;
+  logic reg_we;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  vsr_top dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .s_vol_tdata(s_vol_tdata),
+    .s_vol_tvalid(s_vol_tvalid),
+    .s_vol_tlast(s_vol_tlast),
+    .s_vol_tready(s_vol_tready),
+    .s_desc_data(s_desc_data),
+    .s_desc_valid(s_desc_valid),
+    .s_desc_ready(s_desc_ready),
+    .m_blend_tdata(m_blend_tdata),
+    .m_blend_tvalid(m_blend_tvalid),
+    .m_blend_tlast(m_blend_tlast),
+    .m_blend_tready(m_blend_tready),
+    .m_res_data(m_res_data),
+    .m_res_valid(m_res_valid),
+    .m_res_last(m_res_last),
+    .m_res_ready(m_res_ready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real core_period;
+  bit stall_mode;
+  int errors;
+  int lanes;
+  logic [31:0] random_state [6];
+
+  // case data
+  logic [127:0] case_volume [CASES][PAIR_BEATS];
+  logic [63:0] case_record [CASES][RECORD_WORDS];
+  logic [31:0] case_config [CASES][8];
+  bit case_loaded [CASES];
+  logic [127:0] file_volume [PAIR_BEATS];
+  logic [127:0] file_blend [BLEND_BEATS];
+  logic [63:0] file_record [RECORD_WORDS];
+  logic [31:0] file_config [8];
+
+  // pairs
+  typedef struct {
+    int case_id;
+    logic [63:0] descriptor;
+    logic [15:0] tag;
+    logic [1:0] seam;
+    int moving_beats;
+    int fixed_beats;
+    logic [7:0] error_flags;
+    int state;
+    logic [31:0] ramp;
+    logic [3:0][63:0] record;
+    longint accept_cycle;
+    longint first_beat_cycle;
+    longint last_blend_cycle;
+    int iterations;
+  } pair_t;
+
+  pair_t pairs [$];
+  int descriptor_queue [$];
+  int volume_queue [$];
+  int pairs_sent;
+  int pairs_finished;
+  logic [127:0] blend_expected [BLEND_BEATS];
+
+  // core domain state
+  longint core_cycle;
+  int core_low_edges;
+  int core_high_edges;
+  bit core_in_reset;
+  bit core_acted;
+  int current;
+  int volume_taken;
+  int blend_count;
+  int record_count;
+  bit blend_held;
+  logic [128:0] blend_held_value;
+  bit record_held;
+  logic [64:0] record_held_value;
+  bit volume_fired;
+  bit descriptor_fired;
+  int volume_id;
+  int volume_index;
+  int volume_gap;
+  int descriptor_id;
+  int descriptor_delay;
+  bit blend_sink_hold;
+  bit record_sink_hold;
+
+  // register domain state
+  int reg_low_edges;
+  int reg_high_edges;
+  bit reg_in_reset;
+  bit reg_acted;
+  int core_fall_reg_edges;
+  realtime reg_fall_time;
+  realtime reg_rise_time;
+  realtime reg_release_time;
+  bit reg_hold_through_reset;
+  bit request_pending = 0;
+  bit request_write;
+  logic [7:0] request_address;
+  logic [31:0] request_data;
+  bit request_now;
+  logic [31:0] request_value;
+  bit request_acknowledged;
+
+  // register model
+  logic [31:0] model_ctrl;
+  logic [31:0] model_ramp [3];
+  bit ctrl_known;
+  bit ramp_known [3];
+  logic [2:0] model_sticky;
+  logic [31:0] model_pairs;
+  logic [31:0] model_last;
+  logic [9:0] model_last_flags;
+  bit model_busy;
+  realtime busy_settle_time;
+  realtime copies_settle_time;
+  bit copies_uncertain;
+  int ready_state;
+  realtime ready_settle_time;
+
+  function automatic logic [31:0] draw(int stream, logic [31:0] range);
+    random_state[stream] = next_random(random_state[stream]);
+    return range == 0 ? random_state[stream] : random_state[stream] % range;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    $error("%s", message);
+  endfunction
+
+  // case files
+
+  function automatic string case_name(int case_id);
+    case (case_id)
+      CASE_WALK8: return "walk8";
+      CASE_EDGE3: return "edge3";
+      CASE_CONV_FAST: return "conv_fast";
+      CASE_SMOOTH: return "smooth";
+      CASE_FLAT: return "flat";
+      CASE_NEGATIVE: return "negative";
+      CASE_BRIGHT: return "bright";
+      CASE_RAMP_Y: return "ramp_y";
+      CASE_RAMP_Z: return "ramp_z";
+      CASE_TIE: return "tie";
+      default: return "walk8_edge";
+    endcase
+  endfunction
+
+  function automatic bit blank_line(string line);
+    for (int index = 0; index < line.len(); index++) begin
+      if (line[index] != " " && line[index] != "\t" && line[index] != "\n" && line[index] != "\r") begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int data_lines(string path);
+    int file;
+    int count = 0;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) return -1;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
+      if (blank_line(line)) continue;
+      count++;
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  function automatic bit check_file(string path, int expected);
+    int count = data_lines(path);
+    if (count < 0) begin
+      fail($sformatf("case file %s cannot be opened", path));
+      return 0;
+    end
+    if (count != expected) begin
+      fail($sformatf("case file %s has %0d data lines, expected %0d", path, count, expected));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int moving_voxel(int case_id, int x, int y, int z);
+    logic [127:0] beat = case_volume[case_id][z * PLANE_BEATS + y * ROW_BEATS + x / 16];
+    return int'(beat[8 * (x % 16) +: 8]);
+  endfunction
+
+  function automatic int fixed_voxel(int case_id, int x, int y, int z);
+    logic [127:0] beat = case_volume[case_id][MOVING_BEATS + z * PLANE_BEATS + y * ROW_BEATS + x / 16];
+    return int'(beat[8 * (x % 16) +: 8]);
+  endfunction
+
+  function automatic void compute_blend(int case_id, int sx, int sy, int sz, logic [31:0] ramp);
+    for (int beat = 0; beat < BLEND_BEATS; beat++) begin
+      logic [127:0] value;
+      for (int lane = 0; lane < 16; lane++) begin
+        int voxel = 16 * beat + lane;
+        int x = 4 + voxel % 56;
+        int y = 4 + (voxel / 56) % 40;
+        int z = voxel / 2240;
+        int fixed = fixed_voxel(case_id, x, y, z);
+        int moving = moving_voxel(case_id, x + sx, y + sy, z + 4 + sz);
+        value[8 * lane +: 8] = blend_voxel(fixed, moving, ramp_weight(ramp, x, y, z));
+      end
+      blend_expected[beat] = value;
+    end
+  endfunction
+
+  function automatic int record_shift(logic [63:0] word, int low);
+    return int'($signed(word[low +: 4]));
+  endfunction
+
+  function automatic void load_case(int case_id);
+    string stem = {"tests/cases/", case_name(case_id)};
+    logic [63:0] word;
+    if (case_loaded[case_id]) return;
+    if (!check_file({stem, ".vol.hex"}, PAIR_BEATS)) return;
+    if (!check_file({stem, ".blend.hex"}, BLEND_BEATS)) return;
+    if (!check_file({stem, ".rec.hex"}, RECORD_WORDS)) return;
+    if (!check_file({stem, ".cfg.hex"}, 8)) return;
+    $readmemh({stem, ".vol.hex"}, file_volume);
+    $readmemh({stem, ".blend.hex"}, file_blend);
+    $readmemh({stem, ".rec.hex"}, file_record);
+    $readmemh({stem, ".cfg.hex"}, file_config);
+    for (int index = 0; index < PAIR_BEATS; index++) case_volume[case_id][index] = file_volume[index];
+    for (int index = 0; index < RECORD_WORDS; index++) case_record[case_id][index] = file_record[index];
+    for (int index = 0; index < 8; index++) case_config[case_id][index] = file_config[index];
+    case_loaded[case_id] = 1;
+
+    // the case must agree with itself and with the blend rule of the specification
+    word = file_record[0];
+    if (word[17:16] != file_config[0][17:16] || word[15:0] != file_config[0][15:0]) begin
+      fail($sformatf("case %s: record tag and seam differ from the descriptor", case_name(case_id)));
+    end
+    if (int'(word[35:32]) != int'(file_config[2]) || word[31:24] != file_config[3][7:0]) begin
+      fail($sformatf("case %s: record iterations or flags differ from the configuration", case_name(case_id)));
+    end
+    compute_blend(case_id, record_shift(word, 40), record_shift(word, 44), record_shift(word, 48), file_config[1]);
+    for (int beat = 0; beat < BLEND_BEATS; beat++) begin
+      if (blend_expected[beat] !== file_blend[beat]) begin
+        fail($sformatf("case %s: blended beat %0d of the case file %h differs from the blend rule %h",
+                       case_name(case_id), beat, file_blend[beat], blend_expected[beat]));
+        break;
+      end
+    end
+  endfunction
+
+  // pair creation
+
+  function automatic int new_pair(int case_id, int seam = -1, int moving_beats = MOVING_BEATS,
+                                  int fixed_beats = FIXED_BEATS);
+    pair_t pair;
+    logic [63:0] word;
+    pair.case_id = case_id;
+    pair.tag = 16'(draw(STREAM_MAIN, 0));
+    pair.seam = seam < 0 ? case_config[case_id][0][17:16] : 2'(seam);
+    pair.descriptor = {draw(STREAM_MAIN, 0), draw(STREAM_MAIN, 0)};
+    pair.descriptor[17:0] = {pair.seam, pair.tag};
+    pair.moving_beats = moving_beats;
+    pair.fixed_beats = fixed_beats;
+    pair.error_flags = 8'h00;
+    if (pair.seam == 2'd3) pair.error_flags |= FLAG_SEAM;
+    if (moving_beats < MOVING_BEATS || fixed_beats < FIXED_BEATS) pair.error_flags |= FLAG_SHORT;
+    if (moving_beats > MOVING_BEATS || fixed_beats > FIXED_BEATS) pair.error_flags |= FLAG_LONG;
+    pair.state = PAIR_QUEUED;
+    pair.ramp = 32'h0;
+    if (pair.error_flags != 0) begin
+      pair.record[0] = record_word0(pair.tag, pair.seam, pair.error_flags, 0, 0, 0, 0);
+      pair.record[1] = 64'h0;
+      pair.record[2] = 64'h0;
+      pair.record[3] = 64'h0;
+    end else begin
+      word = case_record[case_id][0];
+      word[17:0] = {pair.seam, pair.tag};
+      pair.record[0] = word;
+      pair.record[1] = case_record[case_id][1];
+      pair.record[2] = case_record[case_id][2];
+      pair.record[3] = case_record[case_id][3];
+    end
+    pair.accept_cycle = -1;
+    pair.first_beat_cycle = -1;
+    pair.last_blend_cycle = -1;
+    pair.iterations = -1;
+    pairs.push_back(pair);
+    return pairs.size() - 1;
+  endfunction
+
+  function automatic int case_seam(int case_id);
+    return int'(case_config[case_id][0][17:16]);
+  endfunction
+
+  function automatic logic [31:0] case_ramp(int case_id);
+    return case_config[case_id][1];
+  endfunction
+
+  function automatic logic [128:0] pair_beat(int id, int index);
+    int moving_beats = pairs[id].moving_beats;
+    int fixed_beats = pairs[id].fixed_beats;
+    int case_id = pairs[id].case_id;
+    logic [127:0] filler;
+    filler = {mix(id, index), mix(index, 1), mix(index, 2), mix(id, 3)};
+    if (index < moving_beats) begin
+      return {index == moving_beats - 1, index < MOVING_BEATS ? case_volume[case_id][index] : filler};
+    end
+    index -= moving_beats;
+    return {index == fixed_beats - 1, index < FIXED_BEATS ? case_volume[case_id][MOVING_BEATS + index] : filler};
+  endfunction
+
+  function automatic void send_pair(int id);
+    descriptor_queue.push_back(id);
+    volume_queue.push_back(id);
+    pairs_sent++;
+  endfunction
+
+  function automatic void send_descriptor_only(int id);
+    descriptor_queue.push_back(id);
+    pairs_sent++;
+  endfunction
+
+  // acceptance and completion
+
+  function automatic void accept_pair(int id);
+    logic [63:0] word;
+    current = id;
+    volume_taken = 0;
+    blend_count = 0;
+    record_count = 0;
+    pairs[id].state = PAIR_ACCEPTED;
+    pairs[id].accept_cycle = core_cycle;
+    if (ctrl_known && model_ctrl[0] == 1'b0) fail("descriptor accepted while CTRL.enable is 0");
+    if (pairs[id].seam != 2'd3) begin
+      if (!ramp_known[pairs[id].seam]) begin
+        fail($sformatf("testbench order: descriptor accepted while a write to RAMP%0d is pending", pairs[id].seam));
+      end
+      pairs[id].ramp = model_ramp[pairs[id].seam];
+    end
+    if (pairs[id].error_flags == 0) begin
+      word = pairs[id].record[0];
+      compute_blend(pairs[id].case_id, record_shift(word, 40), record_shift(word, 44), record_shift(word, 48),
+                    pairs[id].ramp);
+    end
+    model_busy = 1;
+    busy_settle_time = $realtime + 16 * REG_PERIOD;
+  endfunction
+
+  function automatic bit near_reg_reset_edge();
+    realtime window = 4 * REG_PERIOD;
+    return ($realtime - reg_fall_time < window) || ($realtime - reg_rise_time < window);
+  endfunction
+
+  function automatic void complete_pair(int id);
+    logic [63:0] word = pairs[id].record[0];
+    pairs[id].state = PAIR_DONE;
+    pairs_finished++;
+    current = -1;
+    model_busy = 0;
+    busy_settle_time = $realtime + 16 * REG_PERIOD;
+    if (near_reg_reset_edge()) begin
+      copies_uncertain = 1;
+    end else if (rst_reg_n) begin
+      model_pairs++;
+      model_last = {word[51:48], word[47:44], word[43:40], word[35:32], word[15:0]};
+      model_last_flags = {word[17:16], word[31:24]};
+      model_sticky |= word[26:24];
+      copies_settle_time = $realtime + 16 * REG_PERIOD;
+    end
+  endfunction
+
+  function automatic void drop_pair();
+    if (current >= 0) begin
+      pairs[current].state = PAIR_DROPPED;
+      pairs_finished++;
+      current = -1;
+    end
+    blend_held = 0;
+    record_held = 0;
+    model_busy = 0;
+  endfunction
+
+  // core domain checks
+
+  function automatic void check_core_reset_values();
+    if (s_vol_tready !== 1'b0) fail("s_vol_tready is not 0 while the core domain is in reset");
+    if (s_desc_ready !== 1'b0) fail("s_desc_ready is not 0 while the core domain is in reset");
+    if (m_blend_tvalid !== 1'b0 || m_blend_tlast !== 1'b0) fail("m_blend_tvalid or m_blend_tlast is not 0 in core reset");
+    if (m_res_valid !== 1'b0 || m_res_last !== 1'b0) fail("m_res_valid or m_res_last is not 0 in core reset");
+  endfunction
+
+  function automatic void check_core_known();
+    if ($isunknown({s_vol_tready, s_desc_ready, m_blend_tvalid, m_blend_tlast, m_res_valid, m_res_last})) begin
+      fail("a core control output is unknown after reset");
+    end
+  endfunction
+
+  function automatic void check_volume(int pair_before);
+    int total;
+    bit owed = 0;
+    if (pair_before >= 0) begin
+      total = pairs[pair_before].moving_beats + pairs[pair_before].fixed_beats;
+      owed = volume_taken < total;
+    end
+    if (s_vol_tready === 1'b1 && !owed) begin
+      fail("s_vol_tready is 1 while no accepted pair is owed a beat");
+    end
+    if (owed && rst_core_n && core_cycle - pairs[pair_before].accept_cycle >= 8 && s_vol_tready !== 1'b1) begin
+      fail($sformatf("s_vol_tready is 0 at beat %0d of a pair in its load", volume_taken));
+    end
+    if (s_vol_tvalid && s_vol_tready === 1'b1) begin
+      volume_fired = 1;
+      if (!owed) return;
+      if (volume_id != pair_before) begin
+        fail("a volume beat was taken for a pair whose descriptor was not accepted");
+        return;
+      end
+      if (volume_taken == 0) pairs[pair_before].first_beat_cycle = core_cycle;
+      volume_taken++;
+    end
+  endfunction
+
+  function automatic void check_blend(int pair_before);
+    logic [128:0] value = {m_blend_tlast, m_blend_tdata};
+    if (blend_held && (m_blend_tvalid !== 1'b1 || value !== blend_held_value)) begin
+      fail("m_blend_tvalid fell or the beat changed while m_blend_tready was 0");
+    end
+    blend_held = m_blend_tvalid === 1'b1 && !m_blend_tready;
+    blend_held_value = value;
+    if (m_blend_tvalid !== 1'b1) return;
+    if (pair_before < 0) begin
+      fail("m_blend_tvalid is 1 with no pair in progress");
+      return;
+    end
+    if (pairs[pair_before].error_flags != 0) begin
+      fail("m_blend_tvalid is 1 for a pair with a seam or framing error");
+      return;
+    end
+    if (!m_blend_tready) return;
+    if (blend_count >= BLEND_BEATS) begin
+      fail("more than 560 blended beats in a pair");
+      return;
+    end
+    if (m_blend_tdata !== blend_expected[blend_count]) begin
+      fail($sformatf("%s blended beat %0d is %h, expected %h", case_name(pairs[pair_before].case_id),
+                     blend_count, m_blend_tdata, blend_expected[blend_count]));
+    end
+    if (m_blend_tlast !== (blend_count == BLEND_BEATS - 1)) begin
+      fail($sformatf("m_blend_tlast is %b on blended beat %0d", m_blend_tlast, blend_count));
+    end
+    if (blend_count == BLEND_BEATS - 1) pairs[pair_before].last_blend_cycle = core_cycle;
+    blend_count++;
+  endfunction
+
+  function automatic void check_record(int pair_before, int volume_before, int blend_before);
+    logic [64:0] value = {m_res_last, m_res_data};
+    logic [63:0] expected;
+    int total;
+    if (record_held && (m_res_valid !== 1'b1 || value !== record_held_value)) begin
+      fail("m_res_valid fell or the record word changed while m_res_ready was 0");
+    end
+    record_held = m_res_valid === 1'b1 && !m_res_ready;
+    record_held_value = value;
+    if (m_res_valid !== 1'b1) return;
+    if (pair_before < 0) begin
+      fail("m_res_valid is 1 with no pair in progress");
+      return;
+    end
+    total = pairs[pair_before].moving_beats + pairs[pair_before].fixed_beats;
+    if (pairs[pair_before].error_flags == 0 && blend_before < BLEND_BEATS) begin
+      fail($sformatf("record word offered after %0d of 560 blended beats", blend_before));
+    end
+    if (pairs[pair_before].error_flags != 0 && volume_before < total) begin
+      fail($sformatf("record word of an error pair offered after %0d of %0d volume beats", volume_before, total));
+    end
+    if (!m_res_ready) return;
+    expected = pairs[pair_before].record[record_count];
+    if (m_res_data !== expected) begin
+      fail($sformatf("%s record word %0d is %h, expected %h", case_name(pairs[pair_before].case_id),
+                     record_count, m_res_data, expected));
+    end
+    if (m_res_last !== (record_count == RECORD_WORDS - 1)) begin
+      fail($sformatf("m_res_last is %b on record word %0d", m_res_last, record_count));
+    end
+    if (record_count == 0) pairs[pair_before].iterations = int'(m_res_data[35:32]);
+    record_count++;
+    if (record_count == RECORD_WORDS) complete_pair(pair_before);
+  endfunction
+
+  function automatic void check_descriptor(int pair_before);
+    if (s_desc_ready === 1'b1) begin
+      if (pair_before >= 0) fail("s_desc_ready is 1 while a pair is in progress");
+      if (reg_in_reset) fail("s_desc_ready is 1 while the register domain is in reset");
+      if (ctrl_known && model_ctrl[0] == 1'b0) fail("s_desc_ready is 1 while CTRL.enable is 0");
+    end
+    if (s_desc_valid && s_desc_ready === 1'b1) begin
+      descriptor_fired = 1;
+      if (pair_before < 0 && !reg_in_reset) accept_pair(descriptor_id);
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    int pair_before;
+    int volume_before;
+    int blend_before;
+    bit entering;
+    core_cycle++;
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+      if (core_in_reset && core_high_edges > 2) core_in_reset = 0;
+    end
+    // the domain is in reset from the fourth rising edge after the pin falls, so values sampled from the fifth on are reset values
+    entering = !rst_core_n && core_low_edges == 4 && !core_in_reset;
+
+    pair_before = current;
+    volume_before = volume_taken;
+    blend_before = blend_count;
+    if (core_acted) begin
+      check_core_known();
+      if (core_in_reset) begin
+        check_core_reset_values();
+      end else begin
+        check_volume(pair_before);
+        check_blend(pair_before);
+        check_record(pair_before, volume_before, blend_before);
+        check_descriptor(pair_before);
+      end
+    end
+
+    if (entering) begin
+      core_in_reset = 1;
+      core_acted = 1;
+      drop_pair();
+    end
+  end
+
+  // core domain sources and sinks
+
+  function automatic void drive_volume();
+    int total;
+    logic [128:0] beat;
+    if (volume_fired) begin
+      volume_fired = 0;
+      s_vol_tvalid = 0;
+      if (volume_id >= 0) volume_index++;
+    end
+    if (volume_id >= 0) begin
+      total = pairs[volume_id].moving_beats + pairs[volume_id].fixed_beats;
+      if (volume_index >= total || pairs[volume_id].state == PAIR_DROPPED || pairs[volume_id].state == PAIR_DONE) begin
+        volume_id = -1;
+        s_vol_tvalid = 0;
+      end
+    end
+    if (!rst_core_n && !core_in_reset) begin
+      s_vol_tvalid = 0;
+      return;
+    end
+    while (volume_id < 0 && volume_queue.size() > 0) begin
+      volume_id = volume_queue.pop_front();
+      volume_index = 0;
+      if (pairs[volume_id].state == PAIR_DROPPED) volume_id = -1;
+    end
+    if (volume_id < 0) begin
+      s_vol_tvalid = 0;
+      return;
+    end
+    if (s_vol_tvalid) return;
+    if (stall_mode) begin
+      if (volume_gap > 0) begin
+        volume_gap--;
+        return;
+      end
+      if (draw(STREAM_VOLUME, 8) == 0) begin
+        volume_gap = int'(draw(STREAM_VOLUME, 12));
+        return;
+      end
+    end
+    beat = pair_beat(volume_id, volume_index);
+    s_vol_tvalid = 1;
+    s_vol_tlast = beat[128];
+    s_vol_tdata = beat[127:0];
+  endfunction
+
+  function automatic void drive_descriptor();
+    if (descriptor_fired) begin
+      descriptor_fired = 0;
+      s_desc_valid = 0;
+      descriptor_id = -1;
+    end
+    if (s_desc_valid) return;
+    if (descriptor_queue.size() == 0) return;
+    if (stall_mode) begin
+      if (descriptor_delay < 0) descriptor_delay = int'(draw(STREAM_DESCRIPTOR, 40));
+      if (descriptor_delay > 0) begin
+        descriptor_delay--;
+        return;
+      end
+      descriptor_delay = -1;
+    end
+    descriptor_id = descriptor_queue.pop_front();
+    s_desc_valid = 1;
+    s_desc_data = pairs[descriptor_id].descriptor;
+  endfunction
+
+  always @(negedge clk_core) begin
+    drive_volume();
+    drive_descriptor();
+    if (blend_sink_hold) m_blend_tready = 0;
+    else if (stall_mode) m_blend_tready = draw(STREAM_BLEND, 3) != 0;
+    else m_blend_tready = 1;
+    if (record_sink_hold) m_res_ready = 0;
+    else if (stall_mode) m_res_ready = draw(STREAM_RECORD, 2) != 0;
+    else m_res_ready = 1;
+  end
+
+  // register domain checks
+
+  always @(posedge clk_reg) begin
+    bit entering;
+    if (!rst_reg_n) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+    end else begin
+      reg_high_edges++;
+      reg_low_edges = 0;
+      if (reg_in_reset && reg_high_edges > 2) reg_in_reset = 0;
+    end
+    entering = !rst_reg_n && reg_low_edges == 4 && !reg_in_reset;
+
+    if (!rst_core_n) begin
+      core_fall_reg_edges++;
+      if (core_fall_reg_edges == 4) begin
+        ready_state = READY_LOW;
+        ready_settle_time = $realtime;
+        model_busy = 0;
+        model_pairs = 0;
+        model_last = 0;
+        model_last_flags = 0;
+        busy_settle_time = $realtime;
+        copies_settle_time = $realtime;
+      end
+    end else begin
+      if (core_fall_reg_edges > 0) ready_state = READY_UNKNOWN;
+      core_fall_reg_edges = 0;
+    end
+
+    if (reg_acted) begin
+      if ($isunknown(reg_ack)) fail("reg_ack is unknown after reset");
+      if (reg_in_reset) begin
+        if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) fail("reg_ack or reg_rdata is not 0 while the register domain is in reset");
+      end else begin
+        if (reg_ack === 1'b1 && reg_req !== 1'b1 && !near_reg_reset_edge()) fail("reg_ack is 1 without a request");
+        if (reg_ack !== 1'b1 && reg_rdata !== 32'h0) fail("reg_rdata is not 0 outside an acknowledge");
+      end
+    end
+
+    if (entering) begin
+      reg_in_reset = 1;
+      reg_acted = 1;
+      model_ctrl = 0;
+      for (int seam = 0; seam < 3; seam++) begin
+        model_ramp[seam] = RAMP_RESET;
+        ramp_known[seam] = 1;
+      end
+      ctrl_known = 1;
+      model_sticky = 0;
+      model_pairs = 0;
+      model_last = 0;
+      model_last_flags = 0;
+      copies_uncertain = 0;
+      ready_state = READY_UNKNOWN;
+    end
+  end
+
+  always @(negedge rst_reg_n) reg_fall_time = $realtime;
+
+  always @(posedge rst_reg_n) begin
+    reg_rise_time = $realtime;
+    busy_settle_time = $realtime + 17 * REG_PERIOD;
+    copies_settle_time = $realtime;
+  end
+
+  always @(negedge rst_core_n) begin
+    busy_settle_time = 1.0e12;
+    copies_settle_time = 1.0e12;
+  end
+
+  // register expectations
+
+  function automatic void expected_register(logic [7:0] address, realtime start,
+                                            output logic [31:0] value, output logic [31:0] mask);
+    bit busy_settled = start >= busy_settle_time;
+    bit copies_settled = start >= copies_settle_time && !copies_uncertain;
+    value = 32'h0;
+    mask = 32'hFFFF_FFFF;
+    case ({address[7:2], 2'b00})
+      ADDR_ID: begin
+        value = {ID_UPPER, 8'(lanes)};
+        if (lanes == 0) mask = 32'hFFFF_FF00;
+      end
+      ADDR_CTRL: value = {31'h0, model_ctrl[0]};
+      ADDR_STATUS: begin
+        value = {21'h0, model_sticky, 6'h0, ready_state == READY_HIGH, model_busy};
+        if (!busy_settled) mask[0] = 0;
+        if (ready_state == READY_UNKNOWN || start < ready_settle_time) mask[1] = 0;
+        if (!copies_settled) mask[10:8] = 3'b000;
+      end
+      ADDR_PAIRS: begin
+        value = model_pairs;
+        if (!copies_settled) mask = 0;
+      end
+      ADDR_LAST: begin
+        value = model_last;
+        if (!copies_settled) mask = 0;
+      end
+      ADDR_LAST_FLAGS: begin
+        value = {22'h0, model_last_flags};
+        if (!copies_settled) mask = 0;
+      end
+      ADDR_RAMP0: value = model_ramp[0] & RAMP_MASK;
+      ADDR_RAMP1: value = model_ramp[1] & RAMP_MASK;
+      ADDR_RAMP2: value = model_ramp[2] & RAMP_MASK;
+      default: value = 32'h0;
+    endcase
+  endfunction
+
+  function automatic void setting_pending(logic [7:0] address);
+    case ({address[7:2], 2'b00})
+      ADDR_CTRL: ctrl_known = 0;
+      ADDR_RAMP0: ramp_known[0] = 0;
+      ADDR_RAMP1: ramp_known[1] = 0;
+      ADDR_RAMP2: ramp_known[2] = 0;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void register_written(logic [7:0] address, logic [31:0] data);
+    case ({address[7:2], 2'b00})
+      ADDR_CTRL: begin
+        model_ctrl = {31'h0, data[0]};
+        ctrl_known = 1;
+      end
+      ADDR_STATUS: model_sticky &= ~data[10:8];
+      ADDR_RAMP0: begin
+        model_ramp[0] = data;
+        ramp_known[0] = 1;
+      end
+      ADDR_RAMP1: begin
+        model_ramp[1] = data;
+        ramp_known[1] = 1;
+      end
+      ADDR_RAMP2: begin
+        model_ramp[2] = data;
+        ramp_known[2] = 1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // register port, served by one process so that the transfer code exists once
+  always begin
+    int edges;
+    int limit;
+    int rise_edges;
+    int grace;
+    bit core_side;
+    bit through_reset;
+    realtime start;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    wait (request_pending);
+    edges = 0;
+    rise_edges = -1;
+    grace = 0;
+    core_side = request_write && is_core_side(request_address);
+    through_reset = 0;
+    start = $realtime;
+    if (!request_now && $realtime != reg_release_time) @(negedge clk_reg);
+    if (stall_mode && !request_now) repeat (int'(draw(STREAM_REGISTER, 4))) @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = request_write;
+    reg_addr = request_address;
+    reg_wdata = request_write ? request_data : draw(STREAM_REGISTER, 0);
+    if (core_side) setting_pending(request_address);
+    limit = core_side ? 64 : 3;
+    if (core_side && !rst_core_n && core_fall_reg_edges >= 4) limit = 3;
+    if (rst_reg_n && reg_high_edges < 3) grace = 3 - reg_high_edges;
+    request_acknowledged = 0;
+    request_value = 0;
+    forever begin
+      @(posedge clk_reg);
+      edges++;
+      if (reg_ack === 1'b1) begin
+        request_acknowledged = 1;
+        request_value = reg_rdata;
+        break;
+      end
+      if (!rst_reg_n) begin
+        if (!reg_hold_through_reset) break;
+        through_reset = 1;
+        rise_edges = -1;
+        continue;
+      end
+      if (through_reset) begin
+        if (rise_edges < 0) begin
+          rise_edges = 0;
+          if (core_side) setting_pending(request_address);
+        end
+        rise_edges++;
+        if (rise_edges > 3 + limit + 1) begin
+          fail($sformatf("no acknowledge of a request held through a register reset, address %h", request_address));
+          break;
+        end
+        continue;
+      end
+      if (edges > limit + 1 + grace) begin
+        fail($sformatf("no acknowledge within %0d cycles, address %h, write %b", limit, request_address, request_write));
+        break;
+      end
+    end
+
+    if (request_acknowledged) begin
+      if (!through_reset && edges < 2) fail($sformatf("acknowledge in the cycle of the request, address %h", request_address));
+      if (request_write) begin
+        if (request_value !== 32'h0) fail("reg_rdata is not 0 in the acknowledge of a write");
+        register_written(request_address, request_data);
+      end else begin
+        expected_register(request_address, start, expected, mask);
+        if ((request_value & mask) !== (expected & mask)) begin
+          fail($sformatf("register %h reads %h, expected %h under mask %h", request_address, request_value, expected, mask));
+        end
+      end
+    end else if (request_write && rst_reg_n && reg_low_edges == 0 && !reg_in_reset) begin
+      fail($sformatf("write to %h was not acknowledged", request_address));
+    end
+
+    @(negedge clk_reg);
+    reg_req = 0;
+    reg_release_time = $realtime;
+    request_pending = 0;
+  end
+
+  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] value, input bit now);
+    if (request_pending) fail("testbench order: two register requests at once");
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_now = now;
+    request_pending = 1;
+    wait (!request_pending);
+    value = request_value;
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data, bit now = 0);
+    logic [31:0] value;
+    reg_access(1, address, data, value, now);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] value, input bit now = 0);
+    reg_access(0, address, 32'h0, value, now);
+  endtask
+
+  task automatic reg_check(logic [7:0] address);
+    logic [31:0] value;
+    reg_read(address, value);
+  endtask
+
+  task automatic check_map();
+    for (int word = 0; word < 64; word++) reg_check(8'(4 * word));
+  endtask
+
+  task automatic settle_copies();
+    repeat (18) @(posedge clk_reg);
+  endtask
+
+  task automatic wait_ready(int limit = 400);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[1] === 1'b1) begin
+        ready_state = READY_HIGH;
+        return;
+      end
+    end
+    fail("STATUS.ready did not rise");
+  endtask
+
+  task automatic set_enable(bit value);
+    reg_write(ADDR_CTRL, {31'h0, value});
+  endtask
+
+  task automatic set_ramp(int seam, logic [31:0] value);
+    reg_write(8'(ADDR_RAMP0 + 4 * seam), value);
+  endtask
+
+  // resets
+
+  task automatic reset_pulse(bit core, bit registers);
+    if (core) rst_core_n = 0;
+    if (registers) rst_reg_n = 0;
+    #(RESET_LENGTH);
+    if (core) rst_core_n = 1;
+    if (registers) rst_reg_n = 1;
+  endtask
+
+  task automatic wait_core_in_reset();
+    while (!core_in_reset) @(posedge clk_core);
+  endtask
+
+  task automatic wait_reg_in_reset();
+    while (!reg_in_reset) @(posedge clk_reg);
+  endtask
+
+  // waits
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic longint pair_limit();
+    longint limit = 3 * (PAIR_BEATS + 9 * 8960 / (lanes == 0 ? 2 : lanes) + 8 * 160);
+    return stall_mode ? 3 * limit : limit;
+  endfunction
+
+  task automatic wait_finished(bit browse = 0);
+    longint start = core_cycle;
+    longint limit = pair_limit() * longint'(pairs_sent - pairs_finished + 1);
+    logic [31:0] value;
+    while (pairs_finished < pairs_sent) begin
+      if (browse) begin
+        reg_read(8'(4 * draw(STREAM_MAIN, 11)), value);
+      end else begin
+        @(posedge clk_core);
+      end
+      if (core_cycle - start > limit) begin
+        fail($sformatf("pairs did not finish within %0d cycles (%0d of %0d)", limit, pairs_finished, pairs_sent));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int id);
+    longint start = core_cycle;
+    while (pairs[id].state == PAIR_QUEUED) begin
+      @(posedge clk_core);
+      if (core_cycle - start > pair_limit()) begin
+        fail($sformatf("descriptor of pair %0d was not accepted", id));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_volume(int id, int beats);
+    longint start = core_cycle;
+    while (!(current == id && volume_taken >= beats)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > pair_limit()) begin
+        fail($sformatf("pair %0d did not reach volume beat %0d", id, beats));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_blend(int id, int beats);
+    longint start = core_cycle;
+    while (!(current == id && blend_count >= beats)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > pair_limit()) begin
+        fail($sformatf("pair %0d did not reach blended beat %0d", id, beats));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(int id);
+    longint start = core_cycle;
+    while (pairs[id].state == PAIR_QUEUED || pairs[id].state == PAIR_ACCEPTED) begin
+      @(posedge clk_core);
+      if (core_cycle - start > pair_limit()) begin
+        fail($sformatf("pair %0d did not finish", id));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_record(int id, int words);
+    longint start = core_cycle;
+    while (!(current == id && record_count >= words)) begin
+      @(posedge clk_core);
+      if (core_cycle - start > pair_limit()) begin
+        fail($sformatf("pair %0d did not reach record word %0d", id, words));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_not_accepted(int id, int reg_cycles);
+    repeat (reg_cycles) @(posedge clk_reg);
+    if (pairs[id].state != PAIR_QUEUED) fail($sformatf("descriptor of pair %0d was accepted early", id));
+  endtask
+
+  // status checks
+
+  task automatic check_status_all();
+    settle_copies();
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_PAIRS);
+    reg_check(ADDR_LAST);
+    reg_check(ADDR_LAST_FLAGS);
+  endtask
+
+  task automatic run_pair(int id);
+    send_pair(id);
+    wait_finished();
+  endtask
+
+  task automatic run_case(int case_id, int seam = -1);
+    int id = new_pair(case_id, seam);
+    if (seam < 0) set_ramp(case_seam(case_id), case_ramp(case_id));
+    send_pair(id);
+    wait_finished();
+  endtask
+
+  function automatic logic [31:0] random_ramp();
+    logic [31:0] value = draw(STREAM_MAIN, 0);
+    int roll = int'(draw(STREAM_MAIN, 4));
+    value[15:11] = 5'(draw(STREAM_MAIN, 32));
+    if (roll == 0) value[31:16] = 16'(int'(draw(STREAM_MAIN, 128)) - 64);
+    return value;
+  endfunction
+
+  // tests
+
+  task automatic test_workload();
+    int order [8] = '{CASE_WALK8, CASE_EDGE3, CASE_CONV_FAST, CASE_SMOOTH, CASE_RAMP_Y, CASE_RAMP_Z, CASE_TIE,
+                      CASE_WALK8_EDGE};
+    int ids [8];
+    int longest = -1;
+    longint longest_cycles = 0;
+    set_enable(1);
+    foreach (order[index]) begin
+      ids[index] = new_pair(order[index]);
+      if (index > 0) wait_accepted(ids[index - 1]);
+      set_ramp(case_seam(order[index]), case_ramp(order[index]));
+      send_pair(ids[index]);
+    end
+    wait_finished();
+    check_status_all();
+    foreach (ids[index]) begin
+      longint cycles = pairs[ids[index]].last_blend_cycle - pairs[ids[index]].first_beat_cycle + 1;
+      $display("pair %s: %0d cycles, %0d iterations", case_name(order[index]), cycles, pairs[ids[index]].iterations);
+      if (pairs[ids[index]].state == PAIR_DONE && cycles > longest_cycles) begin
+        longest_cycles = cycles;
+        longest = ids[index];
+      end
+    end
+    if (longest < 0) begin
+      fail("no pair of the workload finished");
+      return;
+    end
+    $display("FIGURE pair_cycles %0d", longest_cycles);
+    $display("FIGURE pair_iterations %0d", pairs[longest].iterations);
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  task automatic test_stalls();
+    int order [$];
+    int seams [$];
+    int id;
+    case (seed % 3)
+      1: begin
+        order = '{CASE_SMOOTH, CASE_EDGE3, CASE_NEGATIVE, CASE_RAMP_Y, CASE_CONV_FAST};
+        seams = '{0, 1, 3, -1, 2};
+      end
+      2: begin
+        order = '{CASE_WALK8, CASE_RAMP_Z, CASE_BRIGHT, CASE_CONV_FAST, CASE_FLAT};
+        seams = '{2, -1, 1, 3, 0};
+      end
+      default: begin
+        order = '{CASE_TIE, CASE_WALK8_EDGE, CASE_FLAT, CASE_SMOOTH, CASE_NEGATIVE};
+        seams = '{1, 0, 3, 2, -1};
+      end
+    endcase
+    set_enable(1);
+    foreach (order[index]) begin
+      int seam = seams[index];
+      if (index == 3) id = new_pair(order[index], seam, MOVING_BEATS - 1 - int'(draw(STREAM_MAIN, 500)));
+      else id = new_pair(order[index], seam);
+      if (index > 0) wait_accepted(id - 1);
+      if (seam < 0) set_ramp(case_seam(order[index]), case_ramp(order[index]));
+      else if (seam < 3) set_ramp(seam, random_ramp());
+      send_pair(id);
+    end
+    wait_finished(1);
+    check_status_all();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int first;
+    int second;
+    int id;
+
+    // reset values and the whole map
+    check_map();
+    reg_check(8'h01);
+    reg_check(8'h0B);
+    reg_check(8'h22);
+    reg_check(8'h27);
+    reg_check(8'h2B);
+
+    // unmapped and read-only words ignore writes
+    for (int word = 0; word < 64; word++) begin
+      logic [7:0] address = 8'(4 * word);
+      if (address == ADDR_CTRL || address == ADDR_STATUS || address == ADDR_RAMP0 || address == ADDR_RAMP1 || address == ADDR_RAMP2) continue;
+      reg_write(address, 32'hFFFF_FFFF);
+    end
+    reg_write(ADDR_STATUS, 32'hFFFF_F8FF);
+    check_map();
+
+    // read-write fields
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_CTRL, 32'h0000_0000);
+    reg_check(ADDR_CTRL);
+    for (int seam = 0; seam < 3; seam++) begin
+      set_ramp(seam, 32'hFFFF_FFFF);
+      reg_check(8'(ADDR_RAMP0 + 4 * seam));
+      set_ramp(seam, 32'h0000_0000);
+      reg_check(8'(ADDR_RAMP0 + 4 * seam));
+      set_ramp(seam, 32'h5A5A_A5A5);
+      set_ramp(seam, 32'hA5A5_5A5A);
+      reg_check(8'(ADDR_RAMP0 + 4 * seam));
+    end
+    reg_write(8'h25, 32'h0003_0204);
+    reg_check(ADDR_RAMP1);
+    check_map();
+
+    // a disabled block holds the descriptor off
+    set_ramp(0, 32'hFFF0_0100);
+    first = new_pair(CASE_NEGATIVE, 0);
+    send_pair(first);
+    expect_not_accepted(first, 40);
+    set_enable(1);
+    wait_accepted(first);
+    reg_check(ADDR_STATUS);
+    wait_volume(first, PAIR_BEATS);
+    settle_copies();
+    reg_check(ADDR_STATUS);
+
+    // settings written during a pair apply to the next one
+    set_ramp(0, 32'h0010_0000);
+    set_enable(0);
+    reg_check(ADDR_RAMP0);
+    second = new_pair(CASE_NEGATIVE, 0);
+    send_pair(second);
+    wait_done(first);
+    check_status_all();
+    expect_not_accepted(second, 20);
+    set_enable(1);
+    wait_finished();
+    check_status_all();
+
+    // clamped start and axis 3
+    set_ramp(2, 32'hFF80_07FF);
+    reg_check(ADDR_RAMP2);
+    id = new_pair(CASE_NEGATIVE, 2);
+    run_pair(id);
+    check_status_all();
+
+    // sticky bits
+    id = new_pair(CASE_FLAT, 3);
+    run_pair(id);
+    check_status_all();
+    id = new_pair(CASE_FLAT, 1, 1000);
+    run_pair(id);
+    id = new_pair(CASE_FLAT, 1, MOVING_BEATS, FIXED_BEATS + 3);
+    run_pair(id);
+    check_status_all();
+    reg_write(ADDR_STATUS, 32'h0000_0000);
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_STATUS, 32'h0000_0100);
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_STATUS, 32'h0000_0403);
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_STATUS, 32'h0000_0700);
+    reg_check(ADDR_STATUS);
+    id = new_pair(CASE_FLAT);
+    set_ramp(case_seam(CASE_FLAT), case_ramp(CASE_FLAT));
+    run_pair(id);
+    check_status_all();
+    reg_read(ADDR_PAIRS, value);
+    if (value !== 32'd7) fail($sformatf("PAIRS reads %0d after seven pairs", value));
+    check_map();
+  endtask
+
+  task automatic test_core_reset();
+    int id;
+    int next;
+    logic [31:0] value;
+    set_enable(1);
+
+    // sticky bits survive a core reset
+    id = new_pair(CASE_FLAT, 3);
+    run_pair(id);
+    check_status_all();
+
+    // during the load, with a status read in the reset
+    set_ramp(case_seam(CASE_CONV_FAST), case_ramp(CASE_CONV_FAST));
+    id = new_pair(CASE_CONV_FAST);
+    send_pair(id);
+    wait_volume(id, 1000);
+    @(negedge clk_core);
+    fork
+      reset_pulse(1, 0);
+      begin
+        repeat (5) @(posedge clk_reg);
+        reg_check(ADDR_STATUS);
+      end
+      begin
+        wait_core_in_reset();
+        next = new_pair(CASE_CONV_FAST);
+        send_pair(next);
+      end
+    join
+    wait_finished();
+    check_status_all();
+    reg_write(ADDR_STATUS, 32'h0000_0700);
+
+    // during the search, with a settings write inside the reset
+    set_ramp(case_seam(CASE_SMOOTH), case_ramp(CASE_SMOOTH));
+    id = new_pair(CASE_SMOOTH);
+    send_pair(id);
+    wait_volume(id, PAIR_BEATS);
+    wait_core_cycles(3000);
+    @(negedge clk_core);
+    fork
+      reset_pulse(1, 0);
+      begin
+        while (core_fall_reg_edges < 4) @(posedge clk_reg);
+        @(negedge clk_reg);
+        set_ramp(1, 32'hFFE0_0100);
+      end
+      begin
+        wait_core_in_reset();
+        next = new_pair(CASE_NEGATIVE, 1);
+        while (!ramp_known[1]) @(posedge clk_core);
+        send_pair(next);
+      end
+    join
+    wait_finished();
+    check_status_all();
+
+    // during the blend with a stalled sink, and a settings write in flight
+    set_ramp(case_seam(CASE_CONV_FAST), case_ramp(CASE_CONV_FAST));
+    id = new_pair(CASE_CONV_FAST);
+    send_pair(id);
+    wait_blend(id, 100);
+    blend_sink_hold = 1;
+    wait_core_cycles(30);
+    fork
+      set_ramp(2, 32'h0020_0004);
+      begin
+        repeat (2) @(posedge clk_reg);
+        @(negedge clk_core);
+        reset_pulse(1, 0);
+      end
+      begin
+        wait_core_in_reset();
+        blend_sink_hold = 0;
+        next = new_pair(CASE_NEGATIVE, 2);
+        while (!ramp_known[2]) @(posedge clk_core);
+        send_pair(next);
+      end
+    join
+    wait_finished();
+    check_status_all();
+
+    // during the record with a stalled sink, and a register request at the end of the reset
+    set_ramp(case_seam(CASE_FLAT), case_ramp(CASE_FLAT));
+    id = new_pair(CASE_FLAT);
+    send_pair(id);
+    wait_record(id, 2);
+    record_sink_hold = 1;
+    wait_core_cycles(20);
+    @(negedge clk_core);
+    fork
+      reset_pulse(1, 0);
+      begin
+        wait_core_in_reset();
+        record_sink_hold = 0;
+        next = new_pair(CASE_NEGATIVE, 1);
+        send_pair(next);
+        @(posedge rst_core_n);
+        reg_read(ADDR_RAMP1, value, 1);
+      end
+    join
+    wait_finished();
+    check_status_all();
+    check_map();
+  endtask
+
+  task automatic test_reg_reset();
+    int id;
+    int next;
+    set_enable(1);
+
+    // sticky bit to be cleared by the reset
+    id = new_pair(CASE_NEGATIVE, 3);
+    run_pair(id);
+    check_status_all();
+
+    // in mid-write, the request abandoned
+    @(negedge clk_core);
+    fork
+      set_ramp(0, 32'h0040_0000);
+      begin
+        repeat (2) @(posedge clk_reg);
+        @(negedge clk_core);
+        reset_pulse(0, 1);
+      end
+      begin
+        wait_reg_in_reset();
+        next = new_pair(CASE_NEGATIVE, 0);
+        send_pair(next);
+      end
+    join
+    wait_ready();
+    check_map();
+    expect_not_accepted(next, 30);
+    set_enable(1);
+    wait_finished();
+    check_status_all();
+
+    // in mid-write, the request held through the reset
+    reg_hold_through_reset = 1;
+    @(negedge clk_core);
+    fork
+      set_ramp(1, 32'hFFC0_0100);
+      begin
+        repeat (2) @(posedge clk_reg);
+        @(negedge clk_core);
+        reset_pulse(0, 1);
+      end
+    join
+    reg_hold_through_reset = 0;
+    reg_check(ADDR_RAMP1);
+    reg_check(ADDR_CTRL);
+    next = new_pair(CASE_NEGATIVE, 1);
+    send_pair(next);
+    wait_ready();
+    expect_not_accepted(next, 20);
+    set_enable(1);
+    wait_finished();
+    check_status_all();
+
+    // during a pair, which finishes
+    set_ramp(case_seam(CASE_SMOOTH), case_ramp(CASE_SMOOTH));
+    id = new_pair(CASE_SMOOTH);
+    send_pair(id);
+    wait_volume(id, PAIR_BEATS);
+    wait_core_cycles(1000);
+    @(negedge clk_core);
+    reset_pulse(0, 1);
+    repeat (18) @(posedge clk_reg);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_PAIRS);
+    next = new_pair(CASE_CONV_FAST, 2);
+    send_pair(next);
+    wait_done(id);
+    check_status_all();
+    expect_not_accepted(next, 20);
+    set_enable(1);
+    wait_finished();
+    check_status_all();
+
+    // both together in the blend, with both accesses in the first cycle after
+    set_ramp(case_seam(CASE_CONV_FAST), case_ramp(CASE_CONV_FAST));
+    id = new_pair(CASE_CONV_FAST);
+    send_pair(id);
+    wait_blend(id, 300);
+    @(negedge clk_core);
+    fork
+      reset_pulse(1, 1);
+      begin
+        wait_core_in_reset();
+        wait_reg_in_reset();
+        next = new_pair(CASE_CONV_FAST, 0);
+        send_pair(next);
+        @(posedge rst_reg_n);
+        reg_write(ADDR_CTRL, 32'h1, 1);
+      end
+    join
+    wait_finished();
+    check_status_all();
+    check_map();
+  endtask
+
+  // one point of the sweep: a CTRL write meets a reset that falls offset core cycles after the request
+  task automatic sweep_point(bit core, bit registers, bit value, int offset);
+    int id;
+    bit final_value = core && !registers ? value : 1'b0;
+    if (offset < 0) @(negedge clk_core);
+    else @(negedge clk_reg);
+    fork
+      begin
+        if (offset < 0) repeat (-offset) @(negedge clk_core);
+        reg_write(ADDR_CTRL, {31'h0, value}, 1);
+      end
+      begin
+        if (offset >= 0) repeat (offset + 1) @(negedge clk_core);
+        reset_pulse(core, registers);
+      end
+      begin
+        if (core) wait_core_in_reset();
+        if (registers) wait_reg_in_reset();
+        id = new_pair(CASE_NEGATIVE, 0);
+        send_descriptor_only(id);
+      end
+    join
+    wait_ready();
+    repeat (8) @(posedge clk_reg);
+    if (final_value) begin
+      if (pairs[id].state == PAIR_QUEUED) fail($sformatf("sweep offset %0d: CTRL.enable 1 was lost in the reset", offset));
+    end else begin
+      if (pairs[id].state != PAIR_QUEUED) fail($sformatf("sweep offset %0d: descriptor accepted with CTRL.enable 0", offset));
+      set_enable(1);
+      wait_accepted(id);
+    end
+    @(negedge clk_core);
+    reset_pulse(1, 0);
+    wait_ready();
+    if (pairs_finished != pairs_sent) fail("sweep: a pair was left in progress");
+  endtask
+
+  task automatic test_reset_sweep();
+    int span;
+    realtime start;
+    set_ramp(0, case_ramp(CASE_NEGATIVE));
+
+    // length of an undisturbed settings write, in core cycles
+    @(negedge clk_reg);
+    start = $realtime;
+    set_enable(1);
+    span = int'(($realtime - start) / core_period) + 14;
+    $display("sweep over %0d core cycles", span + 7);
+
+    for (int offset = -7; offset <= span; offset++) begin
+      bit value = offset % 2 != 0;
+      set_enable(!value);
+      sweep_point(1, 0, value, offset);
+    end
+    for (int offset = -7; offset <= span; offset += 3) begin
+      bit value = (offset / 3) % 2 != 0;
+      set_enable(!value);
+      sweep_point(0, 1, value, offset);
+    end
+    for (int offset = -7; offset <= span; offset += 2) begin
+      bit value = (offset / 2) % 2 != 0;
+      set_enable(!value);
+      sweep_point(1, 1, value, offset);
+    end
+
+    // a good pair after the sweep
+    set_enable(1);
+    run_case(CASE_NEGATIVE);
+    check_status_all();
+  endtask
+
+  task automatic test_errors();
+    int id;
+    set_enable(1);
+
+    id = new_pair(CASE_WALK8, 3);
+    run_pair(id);
+    check_status_all();
+    run_case(CASE_CONV_FAST);
+
+    id = new_pair(CASE_WALK8, 0, 1000);
+    run_pair(id);
+    check_status_all();
+    run_case(CASE_FLAT);
+
+    id = new_pair(CASE_WALK8, 1, MOVING_BEATS, 1);
+    run_pair(id);
+    check_status_all();
+    run_case(CASE_NEGATIVE);
+
+    reg_write(ADDR_STATUS, 32'h0000_0700);
+    id = new_pair(CASE_WALK8, 2, MOVING_BEATS + 37);
+    run_pair(id);
+    check_status_all();
+    run_case(CASE_BRIGHT);
+
+    id = new_pair(CASE_WALK8, 0, MOVING_BEATS, FIXED_BEATS + 5);
+    run_pair(id);
+    check_status_all();
+    run_case(CASE_RAMP_Y);
+
+    reg_write(ADDR_STATUS, 32'h0000_0700);
+    id = new_pair(CASE_WALK8, 3, 17, FIXED_BEATS + 64);
+    run_pair(id);
+    check_status_all();
+    run_case(CASE_CONV_FAST);
+    check_status_all();
+  endtask
+
+  function automatic bit [CASES-1:0] test_cases(string name);
+    bit [CASES-1:0] needed = '0;
+    case (name)
+      "workload": needed = '1;
+      "stalls": needed = '1;
+      "registers": begin
+        needed[CASE_NEGATIVE] = 1;
+        needed[CASE_FLAT] = 1;
+      end
+      "core_reset": begin
+        needed[CASE_CONV_FAST] = 1;
+        needed[CASE_SMOOTH] = 1;
+        needed[CASE_NEGATIVE] = 1;
+        needed[CASE_FLAT] = 1;
+      end
+      "reg_reset": begin
+        needed[CASE_NEGATIVE] = 1;
+        needed[CASE_SMOOTH] = 1;
+        needed[CASE_CONV_FAST] = 1;
+      end
+      "reset_sweep": needed[CASE_NEGATIVE] = 1;
+      "errors": needed = '1;
+      default: ;
+    endcase
+    return needed;
+  endfunction
+
+  // start and run
+
+  task automatic start_clocks();
+    fork
+      forever begin
+        #(core_period / 2.0);
+        clk_core = ~clk_core;
+      end
+      begin
+        #(REG_PHASE);
+        forever begin
+          clk_reg = ~clk_reg;
+          #(REG_PERIOD / 2.0);
+        end
+      end
+    join_none
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    bit [CASES-1:0] cases;
+    clk_core = 0;
+    clk_reg = 0;
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    s_vol_tdata = '0;
+    s_vol_tvalid = 0;
+    s_vol_tlast = 0;
+    s_desc_data = '0;
+    s_desc_valid = 0;
+    m_blend_tready = 0;
+    m_res_ready = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    errors = 0;
+    lanes = 0;
+    pairs_sent = 0;
+    pairs_finished = 0;
+    core_cycle = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_in_reset = 0;
+    core_acted = 0;
+    current = -1;
+    volume_taken = 0;
+    blend_count = 0;
+    record_count = 0;
+    blend_held = 0;
+    blend_held_value = '0;
+    record_held = 0;
+    record_held_value = '0;
+    volume_fired = 0;
+    descriptor_fired = 0;
+    volume_id = -1;
+    volume_index = 0;
+    volume_gap = 0;
+    descriptor_id = -1;
+    descriptor_delay = -1;
+    blend_sink_hold = 0;
+    record_sink_hold = 0;
+    reg_low_edges = 0;
+    reg_high_edges = 0;
+    reg_in_reset = 0;
+    reg_acted = 0;
+    core_fall_reg_edges = 0;
+    reg_fall_time = 0.0;
+    reg_rise_time = -1.0e6;
+    reg_release_time = -1.0;
+    reg_hold_through_reset = 0;
+    request_pending = 0;
+    request_write = 0;
+    request_address = '0;
+    request_data = '0;
+    request_now = 0;
+    request_value = '0;
+    request_acknowledged = 0;
+    model_ctrl = 0;
+    ctrl_known = 1;
+    for (int seam = 0; seam < 3; seam++) begin
+      model_ramp[seam] = RAMP_RESET;
+      ramp_known[seam] = 1;
+    end
+    model_sticky = 0;
+    model_pairs = 0;
+    model_last = 0;
+    model_last_flags = 0;
+    model_busy = 0;
+    busy_settle_time = 1.0e12;
+    copies_settle_time = 1.0e12;
+    copies_uncertain = 0;
+    ready_state = READY_UNKNOWN;
+    ready_settle_time = 0.0;
+    for (int case_id = 0; case_id < CASES; case_id++) case_loaded[case_id] = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.714;
+    stall_mode = test_name == "stalls";
+    for (int stream = 0; stream < 6; stream++) begin
+      random_state[stream] = mix(32'(seed), 32'(stream)) | 32'h1;
+    end
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+
+    cases = test_cases(test_name);
+    for (int case_id = 0; case_id < CASES; case_id++) begin
+      if (cases[case_id]) load_case(case_id);
+    end
+
+    start_clocks();
+    fork
+      begin
+        #(1.0e6);
+        fail("watchdog: the run did not end within 1 ms of simulated time");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // power-up: both resets together at their minimum length
+    #(RESET_LENGTH);
+    rst_core_n = 1;
+    rst_reg_n = 1;
+    reg_read(ADDR_ID, value);
+    lanes = int'(value[7:0]);
+    if (lanes != 2 && lanes != 4) fail($sformatf("ID reports %0d lanes", lanes));
+    wait_ready();
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_CTRL);
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reset_sweep": test_reset_sweep();
+      "errors": test_errors();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    wait_core_cycles(20);
+    if (pairs_finished != pairs_sent) fail("pairs are left unfinished at the end of the run");
+    $display("core cycles %0d, pairs %0d", core_cycle, pairs_finished);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule
