@@ -1,0 +1,23 @@
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff
+PLACED_DEF ?= $(BUILD)/place/$(TOP).def
+
+.PHONY: bench early check-floorplan vt-mix
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early: $(PLACE_DB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Before the chains are stitched the chain item reads N/A. REQUIRE_CHAINS=1 makes that a failure.
+check-floorplan: $(PLACE_DB)
+	@mkdir -p $(SIGNOFF_OUT)
+	DEF_FILE=$(PLACED_DEF) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FLOW_SETTINGS=$(FLOW_SETTINGS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(SIGNOFF_OUT)/check_floorplan.log
+
+vt-mix: $(PLACE_DB)
+	@mkdir -p $(SIGNOFF_OUT)
+	tclsh scripts/vt_mix.tcl $(VT_MIX_ARGS) $(PLACED_DEF) 2>&1 | tee $(SIGNOFF_OUT)/vt_mix.log

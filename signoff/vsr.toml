@@ -1,0 +1,101 @@
+include = "signoff/vsr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vsr/synth/vsr_top.v"
+def = "build/vsr/route/vsr_top.def"
+gds = "build/vsr/final/vsr_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vsr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsr_shift.sdc"]
+
+# the kit's model ORs a write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "Each reset pin is asynchronous and is sampled only by the two-flop chain of its own vsr_reset_sync."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "Both resets are held inactive while the chains shift, and the reset synchronizer flops shift through their scan muxes like any other flop."
+
+# handshake toggles and reset states between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_cdc.request_toggle", "u_settings_cdc.acknowledge_toggle", "u_status_cdc.request_toggle", "u_status_cdc.acknowledge_toggle", "rst_crossing", "u_reg_reset_sync.rst"]
+reason = "Each toggle of a word handshake, and each domain's synchronized reset, enters the other domain through a two-flop vsr_sync."
+
+# words held through their handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.held_word", "u_status_cdc.held_word"]
+reason = "A held word changes only while no toggle is in flight, and the receiving register loads it only on the synchronized toggle."
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan flops and chains are inserted and stitched after placement, so the RTL leaves scan_in unread and ties scan_out to 0."
+
+# inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "The register port takes byte addresses of 32-bit words, so the two low address bits are ignored."
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "Bits 15 to 11 of a ramp register read as 0, and no other register has a writable field there."
+
+[[allow]]
+what = "unread_input"
+names = [
+    "s_desc_data[18]", "s_desc_data[19]", "s_desc_data[20]", "s_desc_data[21]", "s_desc_data[22]", "s_desc_data[23]", "s_desc_data[24]", "s_desc_data[25]",
+    "s_desc_data[26]", "s_desc_data[27]", "s_desc_data[28]", "s_desc_data[29]", "s_desc_data[30]", "s_desc_data[31]", "s_desc_data[32]", "s_desc_data[33]",
+    "s_desc_data[34]", "s_desc_data[35]", "s_desc_data[36]", "s_desc_data[37]", "s_desc_data[38]", "s_desc_data[39]", "s_desc_data[40]", "s_desc_data[41]",
+    "s_desc_data[42]", "s_desc_data[43]", "s_desc_data[44]", "s_desc_data[45]", "s_desc_data[46]", "s_desc_data[47]", "s_desc_data[48]", "s_desc_data[49]",
+    "s_desc_data[50]", "s_desc_data[51]", "s_desc_data[52]", "s_desc_data[53]", "s_desc_data[54]", "s_desc_data[55]", "s_desc_data[56]", "s_desc_data[57]",
+    "s_desc_data[58]", "s_desc_data[59]", "s_desc_data[60]", "s_desc_data[61]", "s_desc_data[62]", "s_desc_data[63]",
+]
+reason = "Descriptor bits 63 to 18 are reserved and ignored."
+
+# The specification plans about 80,000 placed cells, and synthesis may hold 1.5 times that.
+[[goal]]
+figure = "logic_cells"
+max = 120000
+
+# The chip grid above feeds each net at points 40 um apart. They lie on the M9 straps, which
+# repeat every 8 um for each net, with VDD at x = 8k + 0.16 um and VSS at x = 8k + 4.16 um.
+[power]
+sources.VDD = [
+    ["M9", 16.16, 20.0], ["M9", 16.16, 60.0], ["M9", 16.16, 100.0], ["M9", 16.16, 140.0],
+    ["M9", 56.16, 20.0], ["M9", 56.16, 60.0], ["M9", 56.16, 100.0], ["M9", 56.16, 140.0],
+    ["M9", 96.16, 20.0], ["M9", 96.16, 60.0], ["M9", 96.16, 100.0], ["M9", 96.16, 140.0],
+    ["M9", 136.16, 20.0], ["M9", 136.16, 60.0], ["M9", 136.16, 100.0], ["M9", 136.16, 140.0],
+    ["M9", 176.16, 20.0], ["M9", 176.16, 60.0], ["M9", 176.16, 100.0], ["M9", 176.16, 140.0],
+    ["M9", 216.16, 20.0], ["M9", 216.16, 60.0], ["M9", 216.16, 100.0], ["M9", 216.16, 140.0],
+    ["M9", 256.16, 20.0], ["M9", 256.16, 60.0], ["M9", 256.16, 100.0], ["M9", 256.16, 140.0],
+]
+sources.VSS = [
+    ["M9", 36.16, 20.0], ["M9", 36.16, 60.0], ["M9", 36.16, 100.0], ["M9", 36.16, 140.0],
+    ["M9", 76.16, 20.0], ["M9", 76.16, 60.0], ["M9", 76.16, 100.0], ["M9", 76.16, 140.0],
+    ["M9", 116.16, 20.0], ["M9", 116.16, 60.0], ["M9", 116.16, 100.0], ["M9", 116.16, 140.0],
+    ["M9", 156.16, 20.0], ["M9", 156.16, 60.0], ["M9", 156.16, 100.0], ["M9", 156.16, 140.0],
+    ["M9", 196.16, 20.0], ["M9", 196.16, 60.0], ["M9", 196.16, 100.0], ["M9", 196.16, 140.0],
+    ["M9", 236.16, 20.0], ["M9", 236.16, 60.0], ["M9", 236.16, 100.0], ["M9", 236.16, 140.0],
+]
