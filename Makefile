@@ -1,0 +1,104 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := vsr
+TOP := vsr_top
+LANES ?= 2
+BUILD := build/$(DESIGN)
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_SDC := constraints/vsr_flow.sdc
+FLOW_SETTINGS := flow/settings.tcl
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := R L SL
+SLOW_LIBS := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Synthesis maps every register to DFFHQN, which has a scan twin, and leaves
+# out the platform's weak cells. Layout may size the SDFH flops of the swap.
+COMMON_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*
+DONT_USE_CELLS := $(COMMON_DONT_USE) SDFH*
+PNR_DONT_USE := $(COMMON_DONT_USE)
+
+export TOP LANES FLOW_SDC FLOW_SETTINGS PLATFORM_DIR SLOW_LIBS TECH_LEF CELL_LEFS DONT_USE_CELLS PNR_DONT_USE
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+PLACE_DB := $(BUILD)/place/$(TOP).odb
+PLACE_PICTURE := $(BUILD)/place/$(TOP).png
+PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+LAST_NETLIST := $(PLACE_NETLIST)
+
+include tools/flow.mk
+-include mk/signoff.mk
+
+.PHONY: synth floorplan place picture readme-picture eqcheck ci clean FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB) $(PLACE_PICTURE)
+picture: $(PLACE_PICTURE)
+
+# A stage runs again when the content of its inputs or settings changes: each
+# stamp holds their sums and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth/inputs.md5: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(LANES) $(SLOW_LIBS) $(DONT_USE_CELLS))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.md5
+	$(RUN_SYNTH) 2>&1 | tee $(BUILD)/synth/synth.log
+
+$(BUILD)/floorplan/inputs.md5: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SLOW_LIBS) $(PNR_DONT_USE))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.md5
+	STAGE_DIR=$(@D) INPUT_NETLIST=$(SYNTH_NETLIST) $(RUN_PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+$(BUILD)/place/inputs.md5: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/place.tcl,$(SLOW_LIBS) $(PNR_DONT_USE))
+
+$(PLACE_NETLIST): $(PLACE_DB)
+
+$(PLACE_DB): $(BUILD)/place/inputs.md5
+	STAGE_DIR=$(@D) INPUT_DB=$(FLOORPLAN_DB) $(RUN_PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
+
+$(PLACE_PICTURE): $(PLACE_DB) flow/picture.tcl
+	DEF_FILE=$(BUILD)/place/$(TOP).def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
+
+# The small copy for the README is scaled down from the full picture, because
+# the layout viewer leaves out cells that are under a pixel wide.
+readme-picture: $(PLACE_PICTURE)
+	magick $(PLACE_PICTURE) -resize 640x -colors 64 doc/images/vsr_placed.png
+
+eqcheck: $(EQCHECK_REPORT)
+
+ci:
+	$(MAKE) bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) eqcheck
+	$(MAKE) check-floorplan
+	$(MAKE) vt-mix
+
+clean:
+	rm -rf $(BUILD)

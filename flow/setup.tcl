@@ -1,0 +1,105 @@
+set top $::env(TOP)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+}
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+if {![info exists ::env(INPUT_DB)]} {
+  read_verilog $::env(INPUT_NETLIST)
+  link_design $top
+}
+
+read_sdc $::env(FLOW_SDC)
+
+# wire values
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+# These are the values of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use $::env(PNR_DONT_USE)
+
+source $::env(FLOW_SETTINGS)
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+}
+
+proc save_stage {} {
+  write_db $::stage_dir/$::top.odb
+  write_def $::stage_dir/$::top.def
+  write_verilog $::stage_dir/$::top.v
+}
+
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    source $::env(FLOW_HOOKS)/$name.tcl
+  }
+}
+
+proc is_physical_only {master} {
+  expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST} \
+    || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]}
+}
+
+proc report_vt_mix {file} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical_only $master]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set report [open $file w]
+  foreach {vt name} {R RVT L LVT SL SLVT} {
+    set line [format "%-5s %7d %6.1f%%" $name [dict get $counts $vt] [expr {100.0 * [dict get $counts $vt] / $total}]]
+    puts $report $line
+    puts $line
+  }
+  puts $report [format "%-5s %7d" total $total]
+  close $report
+}
+
+proc report_utilization {file} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+  set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      dict set areas taps [expr {[dict get $areas taps] + $area}]
+    } elseif {![is_physical_only $master]} {
+      dict set areas cells [expr {[dict get $areas cells] + $area}]
+    }
+  }
+  set used [tcl::mathop::+ {*}[dict values $areas]]
+  set report [open $file w]
+  foreach line [list \
+    [format "core      %10.1f um2  %.2f x %.2f um" $core_area [expr {double([$core dx]) / $units}] [expr {double([$core dy]) / $units}]] \
+    [format "cells     %10.1f um2" [dict get $areas cells]] \
+    [format "taps      %10.1f um2" [dict get $areas taps]] \
+    [format "macros    %10.1f um2" [dict get $areas macros]] \
+    [format "utilization %.1f%%" [expr {100.0 * $used / $core_area}]]] {
+    puts $report $line
+    puts $line
+  }
+  close $report
+}
