@@ -1,5 +1,5 @@
 module vsr_top #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
