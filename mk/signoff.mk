@@ -7,7 +7,7 @@ PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 .PHONY: bench early check-floorplan vt-mix
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 early: $(PLACE_DB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
@@ -16,8 +16,10 @@ early: $(PLACE_DB)
 check-floorplan: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)
 	DEF_FILE=$(PLACED_DEF) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FLOW_SETTINGS=$(FLOW_SETTINGS) \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(SIGNOFF_OUT)/check_floorplan.log
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SIGNOFF_OUT)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(SIGNOFF_OUT)/check_floorplan.log; exit $$status
 
 vt-mix: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)
-	tclsh scripts/vt_mix.tcl $(VT_MIX_ARGS) $(PLACED_DEF) 2>&1 | tee $(SIGNOFF_OUT)/vt_mix.log
+	tclsh scripts/vt_mix.tcl $(VT_MIX_ARGS) $(PLACED_DEF) > $(SIGNOFF_OUT)/vt_mix.log 2>&1; \
+	  status=$$?; cat $(SIGNOFF_OUT)/vt_mix.log; exit $$status
