@@ -517,6 +517,28 @@ if {$driving_inputs == 0 && !$require_chains} {
     }
 }
 
+# supply connections
+set supply_pins 0
+set loose_pins {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        incr supply_pins
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend loose_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $loose_pins]} {
+    report FAIL supply_pins "[llength $loose_pins] of $supply_pins supply pins off their net: [lrange $loose_pins 0 7]"
+} else {
+    report PASS supply_pins "$supply_pins supply pins on nets of their kind"
+}
+
 if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1
