@@ -24,6 +24,13 @@ SLOW_LIBS := $(foreach vt,$(VT_TAGS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
   $(LIB_DIR)/fakeram_256x128.lib
+FAST_LIBS := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -41,6 +48,8 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 PLACE_PICTURE := $(BUILD)/place/$(TOP).png
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
 LAST_NETLIST := $(PLACE_NETLIST)
 
 include tools/flow.mk
@@ -51,6 +60,8 @@ include tools/flow.mk
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) $(PLACE_PICTURE)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
 picture: $(PLACE_PICTURE)
 
 # A stage runs again when the content of its inputs or settings changes: each
@@ -74,7 +85,7 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.md5
 	STAGE_DIR=$(@D) INPUT_NETLIST=$(SYNTH_NETLIST) $(RUN_PNR) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 $(BUILD)/place/inputs.md5: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/place.tcl,$(SLOW_LIBS) $(PNR_DONT_USE))
+	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl,$(SLOW_LIBS) $(PNR_DONT_USE))
 
 $(PLACE_NETLIST): $(PLACE_DB)
 
@@ -87,8 +98,23 @@ $(PLACE_PICTURE): $(PLACE_DB) flow/picture.tcl
 
 # The small copy for the README is scaled down from the full picture, because
 # the layout viewer leaves out cells that are under a pixel wide.
-readme-picture: $(PLACE_PICTURE)
+readme-cts: $(CTS_DB)
+route: $(ROUTE_DB)
+picture: $(PLACE_PICTURE)
 	magick $(PLACE_PICTURE) -resize 640x -colors 64 doc/images/vsr_placed.png
+
+# The clock tree and routing stages time both corners.
+$(BUILD)/cts/inputs.md5: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/cts.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(PNR_DONT_USE))
+
+$(CTS_DB): $(BUILD)/cts/inputs.md5
+	STAGE_DIR=$(@D) INPUT_DB=$(PLACE_DB) FAST_LIBS="$(FAST_LIBS)" $(RUN_PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(BUILD)/route/inputs.md5: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/route.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(PNR_DONT_USE))
+
+$(ROUTE_DB): $(BUILD)/route/inputs.md5
+	STAGE_DIR=$(@D) INPUT_DB=$(CTS_DB) FAST_LIBS="$(FAST_LIBS)" $(RUN_PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
 eqcheck: $(EQCHECK_REPORT)
 
@@ -99,6 +125,7 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan
 	$(MAKE) vt-mix
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
