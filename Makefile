@@ -55,7 +55,7 @@ LAST_NETLIST := $(PLACE_NETLIST)
 include tools/flow.mk
 -include mk/signoff.mk
 
-.PHONY: synth floorplan place picture readme-picture eqcheck ci clean FORCE
+.PHONY: synth floorplan place picture readme-picture ir-sources eqcheck ci clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -115,6 +115,11 @@ $(BUILD)/route/inputs.md5: $(CTS_DB) FORCE
 
 $(ROUTE_DB): $(BUILD)/route/inputs.md5
 	STAGE_DIR=$(@D) INPUT_DB=$(CTS_DB) FAST_LIBS="$(FAST_LIBS)" $(RUN_PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+
+# The IR feed points must lie on the M9 straps, so they are written again
+# whenever the grid moves.
+ir-sources: $(PLACE_DB)
+	python3 scripts/ir_sources.py $(BUILD)/place/$(TOP).def signoff/vsr.sources.toml
 
 eqcheck: $(EQCHECK_REPORT)
 

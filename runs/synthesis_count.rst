@@ -38,7 +38,7 @@ Results
 
 The counts hold the twelve banks (16,511 um² of the area) and the 118 clock
 gates. Two lanes are nearer 80,000, so ``LANES`` is 2, and the outline is
-derived from the two-lane netlist. At four lanes the count is 11% below the
+derived from the two-lane netlist. At four lanes the count is 11% above the
 plan's estimate of 87,000 cells.
 
 .. code-block:: text

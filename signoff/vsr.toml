@@ -1,4 +1,4 @@
-include = "signoff/vsr.limits.toml"
+include = ["signoff/vsr.limits.toml", "signoff/vsr.sources.toml"]
 design = "design.json"
 
 [files]
@@ -78,24 +78,3 @@ reason = "Descriptor bits 63 to 18 are reserved and ignored."
 [[goal]]
 figure = "logic_cells"
 max = 120000
-
-# The chip grid above feeds each net at points 40 um apart. They lie on the M9 straps, which
-# repeat every 8 um for each net, with VDD at x = 8k + 0.16 um and VSS at x = 8k + 4.16 um.
-[power]
-sources.VDD = [
-    ["M9", 16.16, 20.0], ["M9", 16.16, 60.0], ["M9", 16.16, 100.0], ["M9", 16.16, 140.0],
-    ["M9", 56.16, 20.0], ["M9", 56.16, 60.0], ["M9", 56.16, 100.0], ["M9", 56.16, 140.0],
-    ["M9", 96.16, 20.0], ["M9", 96.16, 60.0], ["M9", 96.16, 100.0], ["M9", 96.16, 140.0],
-    ["M9", 136.16, 20.0], ["M9", 136.16, 60.0], ["M9", 136.16, 100.0], ["M9", 136.16, 140.0],
-    ["M9", 176.16, 20.0], ["M9", 176.16, 60.0], ["M9", 176.16, 100.0], ["M9", 176.16, 140.0],
-    ["M9", 216.16, 20.0], ["M9", 216.16, 60.0], ["M9", 216.16, 100.0], ["M9", 216.16, 140.0],
-    ["M9", 256.16, 20.0], ["M9", 256.16, 60.0], ["M9", 256.16, 100.0], ["M9", 256.16, 140.0],
-]
-sources.VSS = [
-    ["M9", 36.16, 20.0], ["M9", 36.16, 60.0], ["M9", 36.16, 100.0], ["M9", 36.16, 140.0],
-    ["M9", 76.16, 20.0], ["M9", 76.16, 60.0], ["M9", 76.16, 100.0], ["M9", 76.16, 140.0],
-    ["M9", 116.16, 20.0], ["M9", 116.16, 60.0], ["M9", 116.16, 100.0], ["M9", 116.16, 140.0],
-    ["M9", 156.16, 20.0], ["M9", 156.16, 60.0], ["M9", 156.16, 100.0], ["M9", 156.16, 140.0],
-    ["M9", 196.16, 20.0], ["M9", 196.16, 60.0], ["M9", 196.16, 100.0], ["M9", 196.16, 140.0],
-    ["M9", 236.16, 20.0], ["M9", 236.16, 60.0], ["M9", 236.16, 100.0], ["M9", 236.16, 140.0],
-]
