@@ -1,10 +1,10 @@
 LUZERN-VSR design review
 ========================
 
-Before design work began, the plan was reviewed by reviewers who had no part
-in writing it and were given only the requirements and the plan, and each
-finding below is a fault that they showed by working a concrete case through
-it. The plan was corrected for all nine findings.
+Before design work began, the plan was reviewed independently, from the
+requirements and the plan alone. Each finding below is a fault shown by
+working a concrete case through the plan, and the plan was corrected for all
+nine.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ it. The plan was corrected for all nine findings.
      - high
      - The project simulates its own macro model, which overwrites the word,
        and the sign-off configuration names it.
-     - ``test=workload`` with back-to-back pairs of different data, and the
-       gate-level runs of the sign-off's gatesim check
+     - ``test=workload``, eight back-to-back pairs of different data. The
+       gate-level runs of the sign-off's gatesim check are planned.
    * - 2
      - The cell estimate was too low. Two 82 x 41-bit cross-product
        multipliers, with Sm and Smm accumulated in all 108 cells, give about
@@ -33,18 +33,18 @@ it. The plan was corrected for all nine findings.
      - high
      - One multiplier forms both products of a comparison on successive
        cycles, and Sm and Smm are accumulated once for each window column.
-       The turnaround budget is 125 of 160 cycles and the estimate 87,000
-       cells.
-     - The first synthesis count in ``runs/``, the turnaround assertion in
-       every bench run, and the ``pair_cycles`` goal of ``test=workload``
+       The estimate became 87,000 cells at four lanes.
+     - The run record First synthesis count (69,990 cells at two lanes,
+       96,946 at four), the turnaround assertion in every bench run, and the
+       ``pair_cycles`` goal of ``test=workload``
    * - 3
      - The macro row of 12 x 16.72 um with six 10 um channels is 260.6 um
        wide, wider than the planned core of 260 um.
      - medium
-     - The macro row sets the core width, at least 263 um, and the area sets
-       the height.
-     - The floorplan check script in CI (macros inside the core, channel
-       width)
+     - The macro row sets the core width, at least 262.64 um, and the area
+       sets the height.
+     - ``scripts/check_floorplan.tcl`` in CI (macros inside the core, six
+       channels of 10.46 um)
    * - 4
      - A synchronous reset does not reach a register behind a closed clock
        gate. From a random start a gated valid register keeps its value, so
@@ -53,8 +53,11 @@ it. The plan was corrected for all nine findings.
      - high
      - Each domain's synchronized reset is ORed into the enable of every
        clock gate in that domain.
-     - Gate-level runs of the sign-off's gatesim from random and all-ones
-       starts, and the four-state reset simulation
+     - ``test=core_reset``, ``test=reg_reset`` and ``test=reset_sweep``,
+       which check that the control outputs hold their reset values during
+       each reset and are never unknown once it has acted. Planned: the
+       gate-level runs of gatesim from random and all-ones starts, and the
+       four-state reset simulation.
    * - 5
      - A settings write that meets a core reset is lost or hangs, because the
        handshake is cleared. Either ``reg_ack`` never comes, or the core copy
@@ -66,9 +69,10 @@ it. The plan was corrected for all nine findings.
        core-side setting again, and no descriptor is accepted until the
        refresh is complete. A write during a core reset is acknowledged at
        once and carried by the refresh.
-     - ``test=resets``: each reset alone in mid-write and mid-pair, both
-       together, at the minimum length, and an access in the first cycle
-       after each reset
+     - ``test=core_reset`` and ``test=reg_reset`` (each reset alone in
+       mid-write and mid-pair, both together, an access in the first cycle
+       after each reset), and ``test=reset_sweep`` (a ``CTRL`` write against
+       each reset and both together, swept cycle by cycle over the write)
    * - 6
      - Framing by beat count never recovers. With one beat missing every
        later pair is one beat off, or the block waits for a beat that the
@@ -77,7 +81,9 @@ it. The plan was corrected for all nine findings.
      - ``s_vol_tlast`` closes each slab. A short slab ends the pair as a
        framing error without search or blend, and a long slab is discarded
        up to its ``s_vol_tlast``.
-     - ``test=errors``: short and long slabs, each followed by a good pair
+     - ``test=errors`` (short and long slabs, each followed by a good pair)
+       and ``test=stalls`` with seeds 1 to 3 (a short moving slab among
+       stalled pairs)
    * - 7
      - With ``scan_en`` held at 1 in ``shift`` the test enable of the clock
        gates is constant, the timer passes no clock edge through them, and
@@ -86,16 +92,16 @@ it. The plan was corrected for all nine findings.
      - ``shift`` holds only ``scan_mode`` by case analysis and times
        ``scan_en`` as an input. The flow's constraints leave ``scan_en``
        free.
-     - Sign-off timing in ``shift``, and the scan shift simulation through
-       every chain
+     - Planned: sign-off timing in ``shift``, and the scan shift simulation
+       through every chain
    * - 8
      - At two lanes a lane sums 4,480 voxels, so the four-lane widths of 28
        and 20 bits overflow on bright slabs and rank flat slabs as
        correlated.
      - low
      - Each accumulator width is derived from ``LANES``.
-     - ``test=errors`` with the all-255 case ``bright``, and an elaboration
-       at ``LANES`` = 2
+     - ``test=errors`` and ``test=stalls`` with seed 2, with the all-255 case
+       ``bright``. Every bench run is at ``LANES`` = 2.
    * - 9
      - The turnaround bound of 160 cycles alone does not hold the pair to
        24,512 cycles, because the fill and the start of the blend come out of
@@ -104,7 +110,72 @@ it. The plan was corrected for all nine findings.
      - low
      - The pair's cycle count has its own bound as a sign-off goal, beside
        the turnaround assertion.
-     - The ``pair_cycles`` and ``pair_iterations`` goals of ``test=workload``
+     - The ``pair_cycles`` and ``pair_iterations`` goals of
+       ``test=workload`` (44,013 of 44,672 cycles at two lanes, eight
+       iterations)
 
 Later changes to the architecture are reviewed in the same way, and their
 findings are added to this table.
+
+
+Findings of the project
+-----------------------
+
+These hazards were found while the RTL, the testbench and the flow were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A moving slab of exactly 2,304 beats loses its ``s_vol_tlast``. The
+       loader counts it as long and discards the 768 fixed beats as its tail,
+       up to their ``s_vol_tlast``, and then waits for a fixed slab. If the
+       source holds further beats back until the next descriptor, the block
+       waits forever, because no descriptor is accepted before the pair ends.
+     - medium
+     - None. Framing by ``s_vol_tlast`` cannot tell a lost ``s_vol_tlast``
+       from a long slab, and the block has no timeout. The specification
+       states the case (section Errors and special data).
+     - ``test=errors``, long-slab cases with a source that keeps sending
+   * - P2
+     - The cell estimate counts 3,000 hold buffers at the macro inputs. About
+       five buffers on each of the 138 inputs of twelve macros are about
+       8,300 cells.
+     - low
+     - None in the RTL. The outline is derived from the synthesized count,
+       which holds no hold buffers, and a soft blockage keeps each channel
+       at 40% density to leave them room.
+     - Planned: the cell count and utilization after hold repair, in the run
+       table
+   * - P3
+     - Written as logic, the test clock mux was mapped by synthesis to an
+       ``OA222`` cell with a redundant term in both clocks. Through that term
+       ``clk_core`` reached the register domain with ``scan_mode`` held at 0
+       in ``func``, so the register domain would be timed on both clocks.
+     - medium
+     - ``vsr_clock_mux`` instantiates ``INVx1_ASAP7_75t_R`` and
+       ``AO22x2_ASAP7_75t_R``. Synthesis carries no case analysis through
+       the mux, so its constraints define ``clk_reg`` at the mux output too.
+     - The netlist of the first synthesis count, which keeps both cells.
+       Planned: sign-off timing in ``func`` and the clock-domain crossing
+       check.
+   * - P4
+     - The read indices of the candidate pools in ``u_search`` are 5-bit
+       registers without reset. Until the first comparison after a reset
+       they can hold 27 to 31, and the pool reads then give four unknown
+       values in four-state simulation. The equivalence check found them.
+     - low
+     - None in the RTL. An out-of-range value is loaded only in reset and is
+       replaced before use, because the operand and result registers load
+       only while a comparison is issued or the tournament finishes, when
+       the index is at most 26. The equivalence check takes the unknown
+       values of the RTL as free.
+     - The equivalence check of the two-lane synthesized netlist, run in CI
+       after the flow

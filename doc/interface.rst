@@ -286,7 +286,13 @@ Descriptor
 
 A pair is in progress from the acceptance of its descriptor until its
 record's fourth word has been taken. The ramp of the descriptor's seam is
-sampled in the acceptance cycle and holds for the whole pair. For seam 3 no ramp is used.
+sampled in the acceptance cycle and holds for the whole pair. For seam 3 no
+ramp is used.
+
+``s_desc_ready`` is also 0 for one cycle after each settings word lands in the
+core, which happens after every write to ``CTRL`` or ``RAMPn`` and in the
+refresh after a reset. A descriptor transferred at the edge at which the word
+lands takes the old settings, and one transferred later takes the new ones.
 
 
 Volume stream
@@ -319,11 +325,10 @@ holds voxel x.
      - ``u_fbank_<y mod 3>``
      - 64 z + 4 (y div 3) + x0 div 16
 
-``s_vol_tready`` is 0 until a descriptor has been accepted. It rises no later
-than 8 cycles after the acceptance cycle and stays 1 until the pair's last
-beat has been transferred, so the block takes one beat in every cycle in which
-``s_vol_tvalid`` is 1. It is 0 from the cycle after that last beat until the
-next descriptor is accepted.
+``s_vol_tready`` is 0 until a descriptor has been accepted. It stays 1 from
+its rise (see Latencies) until the pair's last beat has been transferred, so
+the block takes one beat in every cycle in which ``s_vol_tvalid`` is 1. It is
+0 from the cycle after that last beat until the next descriptor is accepted.
 
 ``s_vol_tlast`` closes each slab:
 
@@ -490,6 +495,38 @@ The flag unranked can only arise in the first iteration, because from the
 second iteration on the center is the previous winner and is ranked again.
 
 
+Latencies
+---------
+
+The block's outputs respond to the transfers below after a fixed number of
+rising edges of ``clk_core``. E is the edge at which the transfer takes place,
+and an output that changes at edge E + n has its new value in the cycle that
+begins at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Transfer at edge E
+     - Response
+   * - Descriptor
+     - ``s_desc_ready`` falls at E. ``s_vol_tready`` rises at E + 2, so the
+       first beat can be transferred at E + 3
+   * - Beat that closes the fixed slab
+     - ``s_vol_tready`` falls at E
+   * - Same beat, in a pair with a seam or framing error
+     - ``m_res_valid`` rises with the first record word at E + 4
+   * - Last blended beat
+     - ``m_res_valid`` rises with the first record word at E + 3
+   * - Fourth record word
+     - ``s_desc_ready`` rises at E + 2 if the other conditions under
+       Descriptor hold
+
+The time from the last volume beat to the first blended beat depends on the
+search and is given in the LUZERN-VSR specification, section Throughput and
+cycle budget.
+
+
 Register port
 -------------
 
@@ -501,14 +538,31 @@ completes in the cycle in which ``reg_req`` and ``reg_ack`` are both 1, and
 ``reg_ack`` is 1 for exactly one cycle per transfer.
 
 ``reg_rdata`` holds the read value in the acknowledge cycle of a read and is 0
-in every other cycle. A read, a write to a register that is not core-side, and
-any access to an address outside the map are acknowledged 1 to 3 cycles after
-the start (in cycle t + 1, t + 2 or t + 3 for a start in cycle t). A write to a
-core-side register (``CTRL``, ``RAMP0`` to ``RAMP2``) is acknowledged once the
-core copy holds the new value, and no later than 64 cycles after the start.
-If it starts while ``rst_core_n`` is low and at least 5 ``clk_reg`` cycles
-after ``rst_core_n`` fell, it is acknowledged within 3 cycles. An address
-outside the map reads 0 and ignores writes.
+in every other cycle. For a transfer that starts in cycle t, the acknowledge
+comes as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Transfer
+     - Acknowledge
+   * - Read, write to a register that is not core-side, or any access to an
+       address outside the map
+     - Cycle t + 1
+   * - Write to a core-side register (``CTRL``, ``RAMP0`` to ``RAMP2``)
+     - Once a settings transfer launched after the write has landed in the
+       core. This is cycle t + 5 at 1.40 GHz, one cycle later when a
+       synchronizer samples late, and one transfer later when the refresh is
+       in flight. Never later than cycle t + 64
+   * - Write to a core-side register that starts while ``rst_core_n`` is low
+       and at least 5 ``clk_reg`` cycles after it fell
+     - Cycle t + 2. The refresh after the core reset carries the value
+
+A core-side write that is still waiting when ``rst_core_n`` falls is
+acknowledged no later than 6 ``clk_reg`` cycles after the fall, and the
+refresh carries its value as well. An address outside the map reads 0 and
+ignores writes.
 
 
 Registers
@@ -569,8 +623,9 @@ Registers
      - 0x0000_0100
      - Weight ramp of seam 2
 
-LL is ``LANES`` (0x5652_0104 at four lanes). Writes to read-only registers and
-fields are ignored. Bits not listed below read 0.
+LL is ``LANES``, so ``ID`` reads 0x5652_0102 as built at two lanes and
+0x5652_0104 at four. Writes to read-only registers and fields are ignored.
+Bits not listed below read 0.
 
 .. list-table::
    :header-rows: 1
@@ -666,9 +721,11 @@ fields are ignored. Bits not listed below read 0.
 The reset value of ``RAMPn`` gives a weight of 256 at all voxels, and the
 blended output then equals the fixed slab.
 
-A sticky bit of ``STATUS`` is cleared by writing 1 to it and by a reset of the
-register domain. A reset of the core domain does not clear it, and neither a
-reset nor the refresh after a reset sets it.
+A sticky bit of ``STATUS`` is set when the core's count of records with that
+flag changes. It is cleared by writing 1 to it and by a reset of the register
+domain, and a reset of the core domain does not clear it. The first status
+word after a reset of either domain only sets the baseline of the counts, so
+neither a reset nor the refresh after a reset sets a sticky bit.
 
 ``STATUS.busy``, ``PAIRS``, ``LAST``, ``LAST_FLAGS`` and the sticky bits are
 register-domain copies of core events. They follow a descriptor acceptance
@@ -687,10 +744,13 @@ Resets
 must stay low for at least 8 ``clk_reg`` cycles (40 ns), alone or together,
 with both clocks running. At power-up both are asserted together.
 
-A domain is in reset from the fifth rising edge of its clock after its pin
-falls until at least the third rising edge after the pin rises. In the
-cycles before that window the ports still work. While a domain is in reset
-its ports are held as below and accept no transfer.
+Edges here are counted in the domain's own clock, from the first rising edge
+that samples the new level of the pin. A pin that changes close to an edge
+may be sampled one edge later. A domain's registers take their reset values
+at the fourth rising edge after its pin falls. Its ports can still complete a
+transfer at that edge, and from the fifth edge on they are held as below and
+accept no transfer. The registers run normally again from the fourth rising
+edge after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -736,13 +796,14 @@ read their reset values. ``STATUS.busy`` follows the core again within 16
 After either reset the register file refreshes the core copies of ``CTRL``
 and ``RAMP0`` to ``RAMP2``, and ``s_desc_ready`` stays 0 until
 ``STATUS.ready`` is 1. A descriptor or a volume beat offered in the first
-cycle after a reset waits for ``s_desc_ready`` and ``s_vol_tready``. A
-register request that is 1 when the register domain leaves reset, or that
-starts in any later cycle, is completed normally, with its latency counted
-from the fifth rising edge of ``clk_reg`` after ``rst_reg_n`` rises. A
-transfer not yet acknowledged when the register domain enters reset is
-abandoned, and is carried out afresh after the reset if ``reg_req`` is still
-1.
+cycle after a reset waits for ``s_desc_ready`` and ``s_vol_tready``.
+
+A register transfer not yet acknowledged when the register domain enters
+reset is dropped. A write is then lost, the register keeps its reset value,
+and the requester must repeat the write. A request that is still 1 when the
+register domain leaves reset is taken as a new transfer, which starts in the
+cycle that ends at the fourth rising edge of ``clk_reg`` after ``rst_reg_n``
+rises. A request that starts in any later cycle is completed normally.
 
 
 Ordering and conflicts
@@ -790,16 +851,23 @@ Ordering and conflicts
    * - Two writes to one register
      - They complete in order and the second value remains.
    * - Settings write during the refresh
-     - Acknowledged once the core copy holds the new value. The core copies
-       equal the register file when the refresh completes.
+     - The write waits for the transfer in flight and is acknowledged once a
+       transfer of its own has landed. The core copies equal the register
+       file when the refresh completes.
+   * - Descriptor offered as a settings word lands in the core
+     - A descriptor transferred at the edge at which the word lands takes
+       the old settings. ``s_desc_ready`` is then 0 for one cycle, and later
+       descriptors take the new settings.
    * - Settings write meeting a core reset
-     - Acknowledged, at once if the core is already in reset. The register
-       keeps the new value and the refresh after the reset carries it to the
-       core.
+     - Acknowledged no later than 6 ``clk_reg`` cycles after
+       ``rst_core_n`` falls, or in cycle t + 2 as under Register port. The
+       register keeps the new value and the refresh after the reset carries
+       it to the core.
    * - Write meeting a register reset
-     - Not acknowledged, and the register takes its reset value. The refresh
-       after the reset returns the core copy to that value. The write is
-       carried out after the reset if ``reg_req`` is still 1.
+     - Dropped, not acknowledged, and the register takes its reset value.
+       The refresh after the reset returns the core copy to that value. The
+       requester must repeat the write. A request still 1 after the reset is
+       taken as a new transfer.
    * - Read of ``STATUS``, ``PAIRS``, ``LAST`` or ``LAST_FLAGS`` while it
        updates
      - The read returns the whole value from before or from after the
@@ -807,7 +875,7 @@ Ordering and conflicts
        together, so once ``PAIRS`` shows a record, ``LAST`` and
        ``LAST_FLAGS`` hold that record or a later one.
    * - Write of 1 to a sticky bit in the cycle in which it is set
-     - The bit stays set.
+     - The bit stays set, because a set wins over a clear.
    * - Record taken within 5 ``clk_reg`` cycles of either edge of
        ``rst_reg_n``
      - It may or may not be counted in ``PAIRS``, ``LAST`` and the sticky

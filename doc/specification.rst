@@ -11,8 +11,10 @@ shift and reports the shift in a result record.
 
 The block is hardened flat in ASAP7 at 1.40 GHz at the SS corner (0.63 V,
 100 C). It contains twelve ``fakeram_256x128`` macros and about 80,000 placed
-cells. The top module is ``vsr_top``, sized by the parameter ``LANES``
-(planned 4), and its sign-off level is ``vsr``.
+cells. The top module is ``vsr_top`` and its sign-off level is ``vsr``. The
+parameter ``LANES`` sets the size. It may be 2 or 4, and the block is built
+with ``LANES`` = 2 (section Floorplan, Size). Figures given for four lanes
+hold when the block is built with ``LANES`` = 4.
 
 Ports, the descriptor, the stream formats, the result record and the
 registers are specified in the LUZERN-VSR interface document.
@@ -67,7 +69,7 @@ is an unsigned byte holding a log-compressed echo amplitude.
        iteration
    * - Blender
      - ``vsr_blender``
-     - Weight ramp, blend, output packing and skid buffer
+     - Weight ramp, blend, output packing and beat buffer
    * - Result
      - ``vsr_result``
      - Four-word record and its skid buffer
@@ -96,9 +98,9 @@ the macro. The bank and word of each beat are given in the LUZERN-VSR
 interface, section Volume stream. The loader keeps y and z as quotient and
 remainder by 3, and no divider is built.
 
-Three consecutive values of y, and likewise of z, cover all three
-residues modulo 3. The nine (dy, dz) rows of a candidate neighborhood therefore fall in
-the nine different moving banks, and each bank is read once for each row
+Three consecutive values of y, and likewise of z, cover all three residues
+modulo 3. The nine (dy, dz) rows of a candidate neighborhood therefore fall
+in the nine different moving banks, and each bank is read once for each row
 segment.
 
 Each macro sits in a ``vsr_sram`` wrapper. The macro address is the write
@@ -110,18 +112,19 @@ an unknown value on idle cycles. The loader and the gather are never active
 at once, and a read and a write cannot meet on one bank.
 
 The platform simulation model of the macro ORs a write into the old word. The
-project therefore simulates a model of its own, which overwrites the
-word and returns the old word on a write (read before write), and the sign-off
+project therefore simulates a model of its own, which overwrites the word and
+returns the old word on a write (read before write), and the sign-off
 configuration names that model.
 
-Each moving bank keeps its last two words (32 voxels), and its aligner selects
-the ``LANES`` + 2 voxels that the lanes need in the current cycle. Only those
-voxels (48 bits at four lanes) leave the bank's channel. A 3-to-1 rotation in
-y and one in z place them in the shared window of 9 x (``LANES`` + 2) voxels,
-54 at four lanes. A bank needs a new word every 16 / ``LANES`` cycles, so the
-first words of the next row are fetched while the current row runs and rows
-follow without a bubble. The fixed voxel of each lane is broadcast to the 27
-multipliers of that lane.
+Each moving bank keeps its current word and the last ``LANES`` + 1 voxels of
+the previous one, which is all that a window straddling two words can need.
+Its aligner selects the ``LANES`` + 2 voxels that the lanes need in the
+current cycle, and only those (32 bits at two lanes, 48 at four) leave the
+bank's channel. A 3-to-1 rotation in y and one in z place them in the shared
+window of 9 x (``LANES`` + 2) voxels, 36 at two lanes. A bank needs a new word
+every 16 / ``LANES`` cycles, so the first words of the next row are fetched
+while the current row runs and rows follow without a bubble. The fixed voxel
+of each lane is broadcast to the 27 multipliers of that lane.
 
 
 Search
@@ -143,9 +146,9 @@ All sums are exact integers.
 
 The lanes take ``LANES`` consecutive fixed voxels of one row a cycle. A row of
 56 voxels takes 56 / ``LANES`` cycles and the interior has 160 rows (40 in y,
-4 in z), so an iteration has 8,960 / ``LANES`` product cycles. ``LANES`` must
-divide 56 and lie in the accepted range of 2 to 4, which leaves 2 and 4. Any other
-value stops elaboration with ``$fatal``.
+4 in z), so an iteration has 8,960 / ``LANES`` product cycles, 4,480 at two
+lanes. ``LANES`` must divide 56 and lie in the accepted range of 2 to 4, which
+leaves 2 and 4. Any other value stops elaboration with ``$fatal``.
 
 Each ``vsr_mac`` multiplies f by its m and accumulates Sfm. The Sm and Smm of
 candidate dx in lane l are those of window column l + dx + 1 of the same
@@ -153,6 +156,7 @@ candidate dx in lane l are those of window column l + dx + 1 of the same
 accumulated once for each of the 9 x (``LANES`` + 2) window columns, with one
 squarer a column, and the totals of a candidate are the sum of its ``LANES``
 columns at readout. The results equal those of an accumulator in each cell.
+At two lanes the correlator has 54 multipliers and 36 column squarers.
 
 Widths
 ~~~~~~
@@ -170,16 +174,6 @@ of n bytes at most n x 255.
      - Largest value
      - Next power of 2
      - Bits
-   * - Sfm, Sff, Smm in a lane or column, four lanes
-     - 2,240
-     - 145,656,000
-     - 2\ :sup:`28`
-     - 28
-   * - Sf, Sm in a lane or column, four lanes
-     - 2,240
-     - 571,200
-     - 2\ :sup:`20`
-     - 20
    * - Sfm, Sff, Smm in a lane or column, two lanes
      - 4,480
      - 291,312,000
@@ -190,6 +184,16 @@ of n bytes at most n x 255.
      - 1,142,400
      - 2\ :sup:`21`
      - 21
+   * - Sfm, Sff, Smm in a lane or column, four lanes
+     - 2,240
+     - 145,656,000
+     - 2\ :sup:`28`
+     - 28
+   * - Sf, Sm in a lane or column, four lanes
+     - 2,240
+     - 571,200
+     - 2\ :sup:`20`
+     - 20
    * - Sfm, Sff, Smm over the interior
      - 8,960
      - 582,624,000
@@ -222,7 +226,9 @@ most 8,960\ :sup:`2` x 255\ :sup:`2` / 4 = 1,305,077,760,000, which is below
 2\ :sup:`41` = 2,199,023,255,552. den_f has the same bound. By the
 Cauchy-Schwarz inequality num\ :sup:`2` ≤ den·den_f, so \|num\| is below
 2\ :sup:`41` as well. num and den_f are held as 42-bit signed values and den as
-a 41-bit unsigned value.
+a 41-bit unsigned value. Because every true value lies within 42 bits, the
+search forms num and den modulo 2\ :sup:`42`, and the larger intermediate
+products need not be kept.
 
 Ranking
 ~~~~~~~
@@ -239,14 +245,13 @@ computed exactly. num\ :sup:`2` is below 2\ :sup:`82` and each product below
 The winner is the ranked candidate with the highest score. When several share
 the highest score, the center wins if it is among them, and otherwise the one
 with the lower index wins. Equality of the exact cross-products is an
-equivalence, so the winner does not depend on the order of the comparisons. A
-tournament must give the same winner as a scan in index order.
+equivalence, so the ranking with its tie rules is a total order and the
+winner does not depend on the order of the comparisons. A tournament must
+give the same winner as a scan in index order.
 
 One pipelined 82 x 41-bit multiplier forms both products of a comparison on
-successive cycles. The comparisons form a tournament of five rounds
-(27, 14, 7, 4, 2, 1 candidates) over the stream of candidates from the
-readout. The first round takes one pair of candidates every two cycles, which
-keeps pace with the readout.
+successive cycles. The tournament runs over the candidates as they arrive from
+the readout (section Pipelines, Tournament).
 
 Iterations and stop rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,10 +304,110 @@ output is f, and at w = 0 it is m. The numerator is at most
 256 x 255 + 128 = 65,408, which fits 16 bits, and o fits a byte. The ramp fields
 are given in the LUZERN-VSR interface, section Registers.
 
+The blender computes o as m + ((w·(f − m) + 128) >> 8), with an arithmetic
+shift. Since 256·m divides exactly, this is the same integer as the formula
+above, and it needs one multiplier a lane.
+
 The blender takes ``LANES`` voxel pairs a cycle from the gather. A blend
-therefore takes 8,960 / ``LANES`` cycles (2,240 at four lanes) and yields 560 output
-beats. Backpressure from the sink stalls the blend without losing or repeating
-a voxel.
+therefore has 8,960 / ``LANES`` cycles of voxels (4,480 at two lanes, 2,240 at
+four) and yields 560 output beats. Backpressure from the sink stalls the blend
+without losing or repeating a voxel.
+
+
+Pipelines
+---------
+
+The figures in this section were measured in unit testbenches of the gather,
+correlator, search and blender, and in the top-level testbench.
+
+Gather
+~~~~~~
+
+An iteration starts with ``iter_start`` and a blend with ``blend_start``.
+Counting the start pulse as cycle 0, the gather reads word 0 of the first row
+from the nine moving banks and from the fixed bank in cycle 1. The word
+registers load the read data in cycle 3, the aligners are registered in cycle
+4 and the rotation into the window in cycle 5. The window outputs are
+registered, so the first product cycle (``win_valid`` with ``win_first``) is
+cycle 6. Each bank reads its next word in the step in which its current word
+enters the window, and the read register of the wrapper holds that word until
+it is needed, which makes blend stalls of any length safe.
+
+In the blend the gather issues a group of ``LANES`` voxel pairs only in a cycle
+in which the blender's ``bl_ready`` is 1, marks that cycle with ``bl_issue``,
+and delivers the group on ``bl_valid`` exactly 3 cycles later. The moving
+voxels of the blend are window row 4 (dy = dz = 0), columns 1 to ``LANES``.
+The blend reads all nine moving banks, although only that row is used.
+
+Correlator
+~~~~~~~~~~
+
+In each multiply-accumulate cell the window feeds an 8 x 8-bit product
+register, and the accumulator adds the product in the following cycle. Smm
+takes the same path through the column squarers. Sm is added straight from the
+window, one cycle ahead of Sfm and Smm.
+
+The accumulators have no clear. After the last product the 27 cells of each
+lane are read out as a shift chain towards cell 0, and the nine rows of column
+accumulators as a chain in which row 0 shifts left between row steps. Both
+chains shift zeros in behind the last candidate, so every sum is zero when the
+next iteration starts. If the last product cycle is T, ``cand_valid`` is 1 in
+cycles T + 3 to T + 29, with indices 0 to 26 in order and no gaps. ``sum_f``
+and ``sum_ff`` are valid from cycle T + 3 of the pair's first iteration and are
+held for the pair. A core reset empties the chains by shifting in the same
+way, which needs 27 cycles of reset (section Resets, Minimum length).
+
+Tournament
+~~~~~~~~~~
+
+The candidates pass two stages on their way into the pool. The first forms
+the partial products of Sf·Sm and Sm\ :sup:`2` on 11 x 11-bit digits, and N·x
+as 35x · 2\ :sup:`8` (8,960 = 35 x 2\ :sup:`8`). The second forms num and den
+modulo 2\ :sup:`42`. Each result is written into a pool of 27 entries indexed
+by candidate, and a ranked candidate is marked ready. One more pass after
+candidate 26 takes Sf and Sff through the den path to form den_f.
+
+The tournament pairs the two lowest ready indices whenever the cross-product
+multiplier is free. A comparison occupies the multiplier for two cycles, one
+for each product, and its winner is ready again 9 cycles after the pairing.
+The first comparisons therefore start while the readout is still running, and
+later rounds fill in behind them. The comparison pipeline has these stages:
+
+* operand read from the pool,
+* two squarer stages for the 82-bit num\ :sup:`2`, with den read in the
+  second,
+* three cross-product stages (32 partial products of 11 x 11 bits, two row
+  sums and one 123-bit addition),
+* the compare with the tie rules.
+
+The iteration ends when every candidate has been scored, no comparison is in
+flight and at most one candidate is ready. ``iter_done`` then follows 80 cycles
+after the last product when all 27 candidates are ranked, and 34 cycles after
+it when none is.
+
+Sequencer and loader
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer decodes the winner and applies the stop rules in two cycles, and
+raises ``iter_start`` or ``blend_start`` 3 cycles after ``iter_done``.
+
+The loader registers each beat with its bank enables and word address. Banks
+``u_mbank_00`` to ``u_mbank_12`` take the write bus from that register, and a
+second register stage at the middle of the macro row drives the other six
+banks (``u_mbank_20`` to ``u_mbank_22`` and the fixed banks), which are
+therefore written one cycle later. The load is reported done two cycles after
+the beat that closes the fixed slab, together with the last write.
+
+Blender
+~~~~~~~
+
+The blender pipeline is an input register, the ramp product, the weight, the
+weighted difference, the packer, a buffer of four beats and the output
+register. The gather is held back by credit. The blender counts the groups
+issued and not yet sent, and admits (4 + 1) x 16 / ``LANES`` of them, five
+beats' worth, which is 40 at two lanes. ``blend_done`` follows one cycle after
+the beat with ``m_blend_tlast`` is taken. Without stalls a blend took 2,249
+cycles at four lanes in the unit testbench, and 4,489 are expected at two.
 
 
 Throughput and cycle budget
@@ -311,42 +416,37 @@ Throughput and cycle budget
 Iteration and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An iteration has 8,960 / ``LANES`` product cycles (2,240 at four lanes, 4,480
-at two) plus the turnaround. The turnaround is the number of clk_core cycles
+An iteration has 8,960 / ``LANES`` product cycles (4,480 at two lanes, 2,240
+at four) plus the turnaround. The turnaround is the number of clk_core cycles
 from the last product cycle of one iteration to the first product cycle of the
 next, counted as the difference of the two cycle numbers. It must not exceed
-160 cycles. It is budgeted as follows.
+160 cycles. The measured pipelines give the following, with T the last
+product cycle and all 27 candidates ranked, which is the longest case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 70 30
 
-   * - Step
-     - Cycles
-   * - Multiplier and accumulator drain
-     - 3
-   * - Readout of 27 candidates and lane reduction
-     - 30
-   * - num and den, from 22-bit and 30-bit operands, pipelined
-     - 5
-   * - num\ :sup:`2` and the cross-products, pipelined
-     - 8
-   * - Tournament of five rounds on one cross-product multiplier, behind the
-       readout
-     - 65
-   * - Decision and new center
-     - 2
-   * - Re-gather (address, SRAM, read register, aligner, window) to the first
-       product
-     - 12
-   * - Total
-     - 125
-   * - Margin to the bound
-     - 35
+   * - Event
+     - Cycle
+   * - Last product (``win_valid`` with ``win_last``)
+     - T
+   * - Readout, candidates 0 to 26 on ``cand_valid``
+     - T + 3 to T + 29
+   * - ``iter_done`` from the search
+     - T + 80
+   * - ``iter_start`` from the sequencer
+     - T + 83
+   * - First product (``win_valid`` with ``win_first``) from the gather
+     - T + 89
+   * - Bound
+     - T + 160
 
-Each stage added on the readout, search or re-gather path adds a cycle to
-the turnaround, and these paths must close at the clock rather than by added
-stages.
+The turnaround is therefore at most 89 cycles, 71 below the bound. With fewer
+ranked candidates the tournament is shorter. With none ranked the search
+stops, and no further iteration follows. Each stage added on the readout,
+search or re-gather path adds a cycle to the turnaround, and these paths must
+close at the clock rather than by added stages.
 
 ``vsr_correlator`` contains an assertion that counts clk_core cycles from a
 product cycle with ``win_last`` to the next product cycle with ``win_first``
@@ -366,23 +466,26 @@ specification's pair bound is
 
    pair cycles ≤ 3,072 + 9 x 8,960 / ``LANES`` + 8 x 160,
 
-which is 24,512 cycles at four lanes and 44,672 at two. At four lanes this is
-the load of 3,072 cycles, eight iterations of 2,400 cycles (2,240 plus 160)
-and the blend of 2,240 cycles.
+which is 44,672 cycles at two lanes. This is the load of 3,072 cycles, eight
+iterations of 4,640 cycles (4,480 plus 160) and the blend of 4,480 cycles. At
+four lanes the same formula gives 24,512 cycles, made of the load, eight
+iterations of 2,400 cycles and a blend of 2,240.
 
-The 8 x 160 = 1,280 cycles beyond the load, product and blend cycles carry seven
-turnarounds, the fill from the last loaded beat to the first product, and the
-tail from the last product of the eighth iteration to the last blended beat.
-At the budgeted turnaround of 125 cycles the seven turnarounds take 875 cycles
-and leave 405 for fill and tail. At the turnaround bound of 160 they take
-1,120 and leave only 160, so the turnaround bound alone does not hold the pair
-bound and both are checked.
+The 8 x 160 = 1,280 cycles beyond the load, product and blend cycles carry
+seven turnarounds, the fill from the last loaded beat to the first product,
+and the tail from the last product of the eighth iteration to the last blended
+beat. At the bound of 160 the seven turnarounds would take 1,120 cycles and
+leave only 160 for fill and tail, so the turnaround bound alone does not hold
+the pair bound and both are checked. At the measured turnaround of at most 89
+cycles the seven turnarounds take at most 623 cycles.
 
-The workload run of the testbench includes a pair that runs all eight
+The workload run of the testbench includes pairs that run all eight
 iterations, and it prints for its longest pair the lines
 ``FIGURE pair_cycles``, ``FIGURE pair_iterations`` and ``FIGURE lanes``, each
 followed by its value. Sign-off requires at least 8 iterations in that pair
 and a non-negative margin 3,072 + 9 x 8,960 / lanes + 8 x 160 − pair cycles.
+At two lanes the longest pair (case ``walk8_edge``, eight iterations) took
+44,013 cycles, a margin of 659.
 
 
 Clocks and modes
@@ -410,7 +513,11 @@ names. Settings cross into the core domain, and status and counters cross back,
 each as a held word with a toggle handshake. Only the toggles pass through
 two-stage ``vsr_sync`` synchronizers. The held word is stable from before its
 toggle is launched until the toggle has been answered, and its bits are
-sampled without a synchronizer.
+sampled without a synchronizer. The settings word (82 bits) carries
+``CTRL.enable`` and the three ramps, and is sent after each settings write and
+after each reset. The status word (82 bits) carries busy, ready, the pair
+count, the last record and three two-bit error counters, and is sent again as
+soon as the previous one has arrived.
 
 .. list-table::
    :header-rows: 1
@@ -438,16 +545,24 @@ held at 1, the timer would pass no clock edge through the gates and the flow
 would not repair hold on gated shift paths. ``scan_en`` is therefore timed as
 an input in ``shift``, and the constraints of the flow leave it free.
 
+``vsr_clock_mux`` is built from two library cells, ``INVx1_ASAP7_75t_R`` and
+``AO22x2_ASAP7_75t_R``, instantiated in the RTL. Written as logic, the mux was
+mapped by synthesis to an ``OA222`` cell with a redundant term in both clocks,
+through which ``clk_core`` reached the register domain whatever ``scan_mode``
+held. Synthesis also carries no case analysis through the mux, so its
+constraints define ``clk_reg`` at the mux output as well.
+
 
 Scan and clock gating
 ---------------------
 
 The block has full scan. All registers are rising-edge scan flops (SDFH
 cells) with a synchronous reset where one is needed, and no register has an
-asynchronous reset or set. The 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``. They are stitched by placement after the cells are placed,
-and the longest chain is at most 5% longer than the shortest. In the RTL
-``scan_in`` is unread and ``scan_out`` is tied to 0.
+asynchronous reset or set. Synthesis maps every register to DFFHQN, and the
+scan twin replaces it after the floorplan. The 16 chains run from
+``scan_in[i]`` to ``scan_out[i]``. They are stitched by placement after the
+cells are placed, and the longest chain is at most 5% longer than the
+shortest. In the RTL ``scan_in`` is unread and ``scan_out`` is tied to 0.
 
 With ``scan_mode`` at 1, ``vsr_clock_mux`` clocks the ``clk_reg`` domain
 from ``clk_core``. Each chain then has one clock in ``shift`` and needs no
@@ -462,20 +577,26 @@ domain is ORed into the enable of each gate in that domain. A synchronous
 reset acts only on a clock edge, and a register behind a closed gate gets
 none. Without the OR, a gated valid register would keep its random start
 value through reset, and ``m_blend_tvalid`` could be high with no pair running,
-or unknown in four-state simulation.
+or unknown in four-state simulation. The one exception is the held word of a
+crossing, which is kept out of reset. A toggle edge caused by a reset of the
+source side can then only show the destination a word that was sent.
 
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous at the pin.
-Each is sampled in its domain by a ``vsr_reset_sync`` of two synchronizer
-stages and an output register, on both edges, and then acts synchronously.
-The synchronized reset follows each edge of the pin by three to four cycles
-of the domain clock. Both clocks must run while either
-reset is asserted.
+Each is sampled in its domain by a ``vsr_reset_sync`` of two plain flops,
+because the scan flops of the library have no asynchronous reset, and then
+acts synchronously. In the core domain the synchronized reset is registered
+once more for each unit (sequencer, loader, gather, correlator, search,
+blender, result and the crossings), and in the register domain once. A
+domain's registers therefore take their reset values at the fourth rising edge
+of its clock after the pin falls, and run normally again from the fourth
+rising edge after it rises. Both clocks must run while either reset is
+asserted.
 
-Each domain's synchronized reset crosses into the other domain through a
+Each domain's registered reset crosses into the other domain through a
 two-stage ``vsr_sync``. While either domain is in reset, both sides of all
 handshakes are cleared.
 
@@ -489,33 +610,40 @@ handshakes are cleared.
    * - ``rst_core_n`` alone
      - All control registers are cleared and the pair in progress is dropped.
        The sink may see an unterminated blended stream or record. The core
-       copies of the settings take their reset values.
+       copies of the settings take their reset values, and the pair count,
+       the last record and the error counters are cleared.
      - Register values and sticky bits are kept. On seeing the core reset the
        register side clears its side of the handshakes, acknowledges a
-       pending settings write and clears its copies of busy, PAIRS, LAST and
-       LAST_FLAGS. ``STATUS.ready`` reads 0 until the refresh after the reset
-       is complete.
+       pending settings write and clears its copies of busy, ``PAIRS``,
+       ``LAST`` and ``LAST_FLAGS``. ``STATUS.ready`` reads 0 until the
+       refresh after the reset is complete.
    * - ``rst_reg_n`` alone
      - The pair in progress finishes and its record is sent. No descriptor is
-       accepted. The core clears its side of the handshakes, its pair count
-       and its copy of the last record.
-     - All registers take their reset values, sticky bits included, and a
-       transfer in progress is abandoned.
+       accepted. The core clears its side of the handshakes, its pair count,
+       its copy of the last record and its error counters.
+     - All registers take their reset values, sticky bits included. A
+       transfer not yet acknowledged is dropped.
    * - Both
      - As for ``rst_core_n`` alone.
      - As for ``rst_reg_n`` alone.
 
 When either domain leaves reset, the register file sends all core-side
-settings (``CTRL``, ``RAMP0``, ``RAMP1``, ``RAMP2``) again, and the core
-accepts no descriptor until that refresh is complete. The core copies
-therefore equal the register file whenever a descriptor is accepted. After a
-reset of the register domain, ``CTRL.enable`` is 0 and must be set again
-before pairs resume. After a reset of the core domain alone, the refresh
-restores the settings and pairs resume without a register access.
+settings (``CTRL``, ``RAMP0``, ``RAMP1``, ``RAMP2``) again as one settings
+word. A pending flag is set while either domain is in reset as seen from the
+register side, and the word is launched when it ends. The core raises its
+settings-ready flag (``STATUS.ready``) on the first settings word after its
+own clear, and accepts no descriptor before. The core copies therefore equal
+the register file whenever a descriptor is accepted. After a reset of the
+register domain, ``CTRL.enable`` is 0 and must be set again before pairs
+resume. After a reset of the core domain alone, the refresh restores the
+settings and pairs resume without a register access.
+
+The first status word after a reset of either domain only sets the register
+side's baseline of the error counters, so no reset sets a sticky bit.
 
 No port accepts a transfer while the logic behind it is in reset. The values
-at the ports during and after each reset are given in the LUZERN-VSR
-interface, section Resets.
+and timing at the ports during and after each reset are given in the
+LUZERN-VSR interface, section Resets.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -524,10 +652,9 @@ Either reset must stay asserted long enough for its domain to be cleared,
 for the other domain to see it through its two-stage synchronizer and clear
 its side of the handshakes, and for the cleared handshake signals to pass the
 synchronizers back into the domain in reset. The worst cases below are counted
-from the cycle in which the synchronized reset of the domain asserts. The
-synchronized reset can be one cycle of the domain clock shorter than the pin, and
-that cycle is added. One clk_core cycle is 0.714 ns and one clk_reg cycle
-5 ns.
+from the cycle in which the registered reset of the domain asserts. The pin
+can be sampled one cycle of the domain clock late, and that cycle is added.
+One clk_core cycle is 0.714 ns and one clk_reg cycle 5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -543,12 +670,14 @@ that cycle is added. One clk_core cycle is 0.714 ns and one clk_reg cycle
      - 1 clk_reg, 5.0 ns
    * - The cleared toggles pass the core's two-stage synchronizers
      - 3 clk_core, 2.1 ns
-   * - Core registers take the reset
-     - 1 clk_core, within the above
    * - Sampling loss of the core reset synchronizer
      - 1 clk_core, 0.7 ns
-   * - Total
+   * - Total of the handshake path
      - 22.9 ns, 5 clk_reg cycles
+   * - Core registers take the reset. The accumulator chains of the
+       correlator have no clear and are emptied by shifting (section
+       Pipelines, Correlator), in parallel with the path above
+     - 27 clk_core plus 1 for sampling, 20.0 ns
 
 .. list-table::
    :header-rows: 1
@@ -571,11 +700,12 @@ that cycle is added. One clk_core cycle is 0.714 ns and one clk_reg cycle
      - 22.9 ns, 5 clk_reg cycles
 
 When both resets are asserted together, each domain clears itself and the
-other's view of it in parallel, and the longer of the two cases holds. The
+other's view of it in parallel, and the longer of the cases holds. The
 derived need is 5 clk_reg cycles for either reset. The specification sets the
 minimum at 8 clk_reg cycles (40 ns, 56 clk_core cycles) for either reset,
-alone or together, which leaves three cycles of margin. A shorter reset is
-outside the specification.
+alone or together. This leaves three clk_reg cycles of margin on the
+handshake paths and covers the 27 clk_core cycles that the accumulator chains
+need. A shorter reset is outside the specification.
 
 
 Errors and special data
@@ -602,7 +732,8 @@ slab and the next pair start in step.
      - ``s_vol_tlast`` arrives before the slab's beat count (2,304 moving,
        768 fixed)
      - The slab ends at that beat and the loader goes on with the next slab.
-       No search or blend, flag short_slab, sticky bit short slab
+       The beats taken are written to the banks. No search or blend, flag
+       short_slab, sticky bit short slab
    * - Long slab
      - The slab reaches its beat count without ``s_vol_tlast``
      - Further beats are discarded up to and including the next
@@ -623,67 +754,58 @@ slab and the next pair start in step.
      - No sum overflows at either ``LANES`` value. num = 0 and den = 0, so
        unranked in iteration 1 as for flat slabs
 
-Errors accumulate, and a pair can carry several framing flags and the seam
-error together.
+Errors accumulate. A framing flag is set when either slab of the pair had
+that error, and a pair can carry both framing flags and the seam error
+together.
 
 Framing by ``s_vol_tlast`` recovers from missing and extra beats but not from
 a lost ``s_vol_tlast`` on a moving slab of exactly 2,304 beats. The loader
 then discards the fixed slab as the tail of the moving slab and takes the
 following beats on the stream as the fixed slab. If the source holds those
-beats back until the next descriptor is accepted, the block waits, because
-the next descriptor is not accepted before the pair is over.
+beats back until the next descriptor is accepted, the block waits forever,
+because the next descriptor is not accepted before the pair is over. The
+block has no timeout for this case.
 
 
 Floorplan
 ---------
 
-Outline
-~~~~~~~
+Size
+~~~~
 
-The core is a rectangle of about 1.5:1 (width to height), with its area set
-by a starting utilization of 63% counted over cells, taps and macros.
+The first synthesis count set ``LANES``. The full design, with all twelve
+banks, was synthesized at both accepted values (the run record First
+synthesis count).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 50 24
+   :widths: 40 30 30
 
    * - Figure
-     - Derivation
-     - Value
-   * - Standard cells and taps
-     - The estimate of 87,000 cells, rounded up for taps, at about 0.14 um²
-       each
-     - 88,000, 12,320 um²
-   * - Macros
-     - 12 x 16.72 x 84 um
-     - 16,854 um²
-   * - Core area
-     - (12,320 + 16,854) / 0.63
-     - 46,300 um²
-   * - Width
-     - 12 macros x 16.72 um + 6 channels x 10 um + 2 ends x 1 um = 262.64 um
-     - 263 um
-   * - Height
-     - 46,300 / 263
-     - 176 um
-   * - Ratio
-     - 263 / 176
-     - 1.49:1
-   * - Band under the macro row
-     - 176 − 84
-     - 92 um
+     - ``LANES`` = 2
+     - ``LANES`` = 4
+   * - Cells
+     - 69,990
+     - 96,946
+   * - Registers
+     - 15,387
+     - 19,502
+   * - Distance from the planned 80,000
+     - 10,010
+     - 16,946
 
-The macro row sets the width, and the area sets the height. The outline will
-be derived again from the first synthesis count, which also sets ``LANES`` to
-the value, 2 or 4, whose count is nearest 80,000.
+The two-lane count is nearer 80,000, so ``vsr_top`` is built with
+``LANES`` = 2 and the outline is derived from the two-lane netlist. Before
+synthesis the cells were estimated as below for four lanes. The four-lane
+count came out 11% above that estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 60 40
 
-   * - Part
+   * - Part, four lanes
      - Estimated cells
-   * - Correlator, 108 multipliers and 54 column accumulators at four lanes
+   * - Correlator, 108 multipliers and 54 column accumulators
      - 55,000
    * - Search, one cross-product multiplier
      - 17,000
@@ -698,18 +820,87 @@ the value, 2 or 4, whose count is nearest 80,000.
    * - Total
      - 87,000
 
+The hold buffers in this estimate are too few. About five buffers on each of
+the 138 inputs of a macro (8 address bits, 128 data bits, write and chip
+enable) give about 8,300 cells for the twelve macros. They are added after
+the clock tree and are not in the synthesized count.
+
+Outline
+~~~~~~~
+
+The core is a rectangle of about 1.5:1 (width to height), with its area set
+by a starting utilization of 63% counted over cells, taps and macros. The
+macro row sets the least width, 12 macros x 16.72 um + 6 channels x 10 um +
+2 ends x 1 um = 262.64 um. The table gives the derivation from the estimate
+and the derivation from the two-lane count that was placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - From the estimate
+     - As placed, two lanes
+   * - Standard cells
+     - 88,000 at about 0.14 um², 12,320 um² with taps
+     - 69,990 at the size of their scan flops, 11,535 um²
+   * - Taps
+     - In the cells above
+     - 175 um²
+   * - Macros
+     - 12 x 16.72 x 84 um, 16,854 um²
+     - 16,854 um²
+   * - Area to place
+     - 29,174 um²
+     - 28,564 um²
+   * - Core area at 63%
+     - 46,300 um²
+     - 45,345 um²
+   * - Height
+     - 46,300 / 263 = 176 um
+     - 632 rows, 170.64 um
+   * - Width
+     - 263 um
+     - 265.73 um
+   * - Ratio
+     - 1.49:1
+     - 1.56:1
+   * - Channels
+     - 10 um
+     - 10.46 um
+   * - Band under the macro row
+     - 92 um
+     - 86.64 um
+
+The placed outline counts every register at the size of its SDFH scan flop,
+because the scan swap follows the floorplan. At 1.5:1 the core area would be
+260.8 um wide, which is narrower than the macro row, so the row sets the width.
+The height is the area divided by that width, 172.6 um, rounded down to a whole
+set of eight rows (2.16 um). Sets of eight rows keep the north edge and the
+macros' M4 pins on the 48 nm grid of the M4 tracks. This gives 79 sets, 632
+rows and 170.64 um. The width then makes up the area, rounded up to whole
+sites of 0.054 um, and comes to 265.73 um. The ratio of 1.56:1 is within the
+1.4 to 1.6 that the floorplan check accepts. The core sits 2.16 um inside the
+die on every side.
+
 Macros
 ~~~~~~
 
 The twelve macros form one row along the north edge of the core, flush with
-it. The row is made of six abutting groups, each a macro in ``MY``, a channel
-of at least 10 um and a macro in ``R0``, with 1 um from the row to each side
-edge. In ``R0`` the pins of the macro lie on its west edge. Both macros of a
-group then face their channel and each channel takes the pins of two macros. The
-read data pins lie in the lowest 37 um of the pin edge, nearest the logic,
-and the read registers and aligners of both macros stand in the channel. The
-channel also holds the hold buffers for the 50 ps hold time of the macro
-inputs.
+it, with their lower edge at y = 88.8 um in die coordinates. The row is made
+of six abutting groups, each a macro in ``MY``, a channel and a macro in
+``R0``, with 1 um from the row to each side edge. The group pitch is the core
+width less the two ends, divided by six and rounded down to whole sites,
+43.902 um. That leaves 43.902 − 2 x 16.72 = 10.46 um for each channel. In
+``R0`` the pins of the macro lie on its west edge. Both macros of a group then
+face their channel, and each channel takes the pins of two macros. The read
+data pins lie in the lowest 37 um of the pin edge, nearest the logic, and the
+read registers and aligners of both macros stand in the channel.
+
+The channels also hold the hold buffers for the 50 ps hold time of the macro
+inputs. A soft blockage over each channel holds placement to 40% density
+there, to leave room for them. Each macro has a halo of 1 um, and tap cells
+stand every 25 um.
 
 From west to east the row holds the moving banks ``u_mbank_00``,
 ``u_mbank_01``, ``u_mbank_02``, ``u_mbank_10`` up to ``u_mbank_22``, then the
@@ -723,8 +914,9 @@ lanes fill the band under the row. The search lies east of the correlator.
 The blender and the result unit lie along the east edge beside their ports.
 The loader lies at the west edge beside the input ports, and its write bus
 runs east along the bottom of the macro row with one register stage at the
-middle of the row. The register file and the crossings lie near the
-south-west corner, beside the clock and reset pins.
+middle of the row. The six western banks take the bus before that stage and
+the six eastern banks after it. The register file and the crossings lie near
+the south-west corner, beside the clock and reset pins.
 
 Pins
 ~~~~
@@ -738,27 +930,30 @@ Pins
      - Ports
      - Pins
    * - West
-     - 176 um
+     - 170.64 um
      - ``s_vol_*`` (131), ``s_desc_*`` (66)
      - 197
    * - East
-     - 176 um
+     - 170.64 um
      - ``m_blend_*`` (131), ``m_res_*`` (67)
      - 198
    * - South
-     - 263 um
+     - 265.73 um
      - ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``, ``reg_*``
        (75), ``scan_*`` (34)
      - 113
    * - North
-     - 263 um
+     - 265.73 um
      - None, the macro row is flush with this edge
      - 0
 
-``clk_core`` is placed on the south edge within 20 um of the south-west
-corner, where the clock generator of the chip sits beside the memory PHY. The
-resets and ``clk_reg`` follow it to the east, then the register port and the
-scan ports.
+The stream pins on the west and east edges lie below the macro row.
+``clk_core`` is placed on the south edge 5 um from the south-west corner,
+where the clock generator of the chip sits beside the memory PHY, and
+``rst_core_n`` at 9 um. The register port with ``clk_reg`` and ``rst_reg_n``
+follows from 15 um to 109 um, and the scan ports take the rest of the south
+edge. Pins on the west and east edges use M4 and M6, and pins on the south
+edge M5 and M7.
 
 Layers
 ~~~~~~
@@ -771,6 +966,39 @@ supply pins of the macros.
 Power grid and IR drop
 ----------------------
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 19 19
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - Rails along the cell rows
+     - 0.018 um
+     - 0.27 um
+   * - M8
+     - Straps over the cells, each on a rail of its own net
+     - 0.36 um
+     - 1.62 um
+   * - M8
+     - Straps over the macros, following their supply pins
+     - 0.36 um
+     - 2.304 um
+   * - M9
+     - Straps over the whole core
+     - 0.96 um
+     - 2.92 um
+
+The M9 straps stay under 1 um wide, where the spacing rule rises from 0.5 um
+to 1 um. The stacks from the rails to M9 use one cut and metal of the least
+width on M3 to M7, so that they block little routing under each strap. Each
+M8 strap lies three rows from the strap of the other net and is narrow enough
+to clear that net's stacks one row away. Over the macros the M8 straps follow
+the M4 supply pins, which repeat every 0.768 um. Cuts are placed at a pitch of
+0.114 um.
+
 For IR analysis each macro draws 2 mW (24 mW for the twelve), and the
 standard cells draw the power of the testbench workload. The block is fed at
 points on its M9 straps on a 40 um grid, which stands for the chip grid above.
@@ -778,20 +1006,25 @@ The static drop must stay within 3% on each rail, which is 18.9 mV at 0.63 V.
 The drop of the chip grid down to those points adds to it and is budgeted at
 chip level.
 
+The flow's own estimate on the placed design gives a worst drop of 5.2%
+(about 33 mV) and an average of 1.5%. This is an estimate of the flow and not
+a sign-off figure, but its worst case is over the 3% limit, and the drop is
+not yet within the specification.
+
 
 Clock tree
 ----------
 
 ``clk_core`` enters at the south-west corner. A buffered trunk on M6 and M7,
 with double width and spacing, runs from the pin to the center of the band,
-about 131 um east and 46 um north of the pin. The tree is built from there over
+about 130 um east and 45 um north of the pin. The tree is built from there over
 the band and up the channels. The SRAM clock pins are hung on the register
 tree and balanced with it after it is built.
 
 Insertion delay is at most 380 ps and skew at most 60 ps at the slow corner,
 over register and SRAM clock pins. Port budgets count from the mean clock
-arrival at the registers. The registers on port paths are therefore kept within the
-port skew that sign-off allows around that mean.
+arrival at the registers. The registers on port paths are therefore kept within
+the port skew that sign-off allows around that mean.
 
 The ``clk_reg`` tree is small and stays near the south-west corner. In
 ``shift`` it is driven from ``clk_core`` through ``vsr_clock_mux``.
@@ -877,7 +1110,9 @@ Paths between the two clock domains, and from the reset pins to their
 synchronizers, have a maximum delay of 714 ps with clock latency ignored and no
 hold check. A held word must settle before its toggle has passed the
 two-stage synchronizer, and one clk_core period is shorter than that in both
-directions.
+directions. In ``shift`` the reset pins have a maximum delay of 3,000 ps, and
+the ``clk_reg`` port is held by case analysis, since no register is clocked by
+it in that mode.
 
 SRAM
 ~~~~
@@ -895,6 +1130,7 @@ Vt mix
 
 Synthesis uses RVT, LVT and SLVT cells. SLVT cells must stay at or below 28%
 of the standard cells at every stage of the flow, tap and fill cells excluded.
+The two-lane synthesis gave 65.3% RVT, 20.5% LVT and 14.3% SLVT.
 
 After the design is closed, the Vt recovery ECO (level ``vsr_vt_recovery``)
 swaps cells with slack to RVT on the closed database until RVT cells are at
@@ -909,10 +1145,23 @@ the closed design.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze, the outline derived from the first
-synthesis count joins the specification's locked limits, and coverage joins
-the checks run on each landing.
+The RTL is not frozen. At freeze, the placed outline joins the
+specification's locked limits, and coverage joins the checks run on each
+landing.
 
-No figure in this document has been measured. The figures are derived from
-the cell estimate, the macro size and the requirements, and those that rest
-on the typical-only SRAM view are estimates.
+These have been run so far:
+
+* the nine testbench runs at two lanes (``test=workload``, ``test=stalls``
+  with seeds 1 to 3, ``test=registers``, ``test=core_reset``,
+  ``test=reg_reset``, ``test=reset_sweep`` and ``test=errors``),
+* the unit testbenches whose figures are given under Pipelines,
+* the first synthesis count at both lane counts,
+* the equivalence check of the two-lane synthesized netlist against the RTL,
+* the first placement, with the floorplan check and the flow's IR estimate.
+
+The first placement misses setup by 130.5 ps, on the digit products of the
+cross-product multiplier in ``u_search``. The clock tree, routing, gate-level
+simulation, the scan shift simulation, the four-state reset simulation,
+sign-off timing in ``func`` and ``shift``, sign-off IR analysis, DRC, LVS and
+the Vt recovery have not been run yet. Figures that rest on the typical-only
+SRAM view are estimates.
