@@ -257,8 +257,9 @@ module vsr_search (
   logic [41:0] num_read;
   logic [39:0] den_read;
 
-  assign num_read = pool_num[num_read_index];
-  assign den_read = pool_den[den_read_index];
+  // An index past the pool reads zero, so that no read has an unknown value.
+  assign num_read = (num_read_index < 5'(CANDIDATES)) ? pool_num[num_read_index] : '0;
+  assign den_read = (den_read_index < 5'(CANDIDATES)) ? pool_den[den_read_index] : '0;
 
   // operand stage
   logic        operand_clk;
