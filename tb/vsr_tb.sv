@@ -69,6 +69,9 @@ module vsr_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
+  // with scan_mode at 1 the register domain runs on clk_core
+  wire reg_clock = scan_mode ? clk_core : clk_reg;
+
   vsr_top dut (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
@@ -170,6 +173,8 @@ module vsr_tb;
   bit record_sink_hold;
 
   // register domain state
+  bit reg_clock_stopped;
+  bit reg_entering;
   int reg_low_edges;
   int reg_high_edges;
   bit reg_in_reset;
@@ -476,8 +481,9 @@ module vsr_tb;
   endfunction
 
   function automatic void check_core_known();
-    if ($isunknown({s_vol_tready, s_desc_ready, m_blend_tvalid, m_blend_tlast, m_res_valid, m_res_last})) begin
-      fail("a core control output is unknown after reset");
+    if ($isunknown({s_vol_tready, s_desc_ready, m_blend_tvalid, m_blend_tlast, m_res_valid, m_res_last, scan_out})) begin
+      fail($sformatf("a core control output is unknown after reset: readies %b%b, blend %b%b, record %b%b, scan_out %h",
+                     s_vol_tready, s_desc_ready, m_blend_tvalid, m_blend_tlast, m_res_valid, m_res_last, scan_out));
     end
   endfunction
 
@@ -705,7 +711,22 @@ module vsr_tb;
 
   // register domain checks
 
-  always @(posedge clk_reg) begin
+  function automatic void reset_register_model();
+    model_ctrl = 0;
+    for (int seam = 0; seam < 3; seam++) begin
+      model_ramp[seam] = RAMP_RESET;
+      ramp_known[seam] = 1;
+    end
+    ctrl_known = 1;
+    model_sticky = 0;
+    model_pairs = 0;
+    model_last = 0;
+    model_last_flags = 0;
+    copies_uncertain = 0;
+    ready_state = READY_UNKNOWN;
+  endfunction
+
+  always @(posedge reg_clock) begin
     bit entering;
     if (!rst_reg_n) begin
       reg_low_edges++;
@@ -744,21 +765,17 @@ module vsr_tb;
       end
     end
 
-    if (entering) begin
+    if (entering) reg_entering = 1;
+  end
+
+  // the reset state is taken at the falling edge, because under test clocking
+  // the core checks of the same rising edge must still see the state before it
+  always @(negedge reg_clock) begin
+    if (reg_entering) begin
+      reg_entering = 0;
       reg_in_reset = 1;
       reg_acted = 1;
-      model_ctrl = 0;
-      for (int seam = 0; seam < 3; seam++) begin
-        model_ramp[seam] = RAMP_RESET;
-        ramp_known[seam] = 1;
-      end
-      ctrl_known = 1;
-      model_sticky = 0;
-      model_pairs = 0;
-      model_last = 0;
-      model_last_flags = 0;
-      copies_uncertain = 0;
-      ready_state = READY_UNKNOWN;
+      reset_register_model();
     end
   end
 
@@ -865,8 +882,8 @@ module vsr_tb;
     core_side = request_write && is_core_side(request_address);
     through_reset = 0;
     start = $realtime;
-    if (!request_now && $realtime != reg_release_time) @(negedge clk_reg);
-    if (stall_mode && !request_now) repeat (int'(draw(STREAM_REGISTER, 4))) @(negedge clk_reg);
+    if (!request_now && $realtime != reg_release_time) @(negedge reg_clock);
+    if (stall_mode && !request_now) repeat (int'(draw(STREAM_REGISTER, 4))) @(negedge reg_clock);
     reg_req = 1;
     reg_we = request_write;
     reg_addr = request_address;
@@ -878,7 +895,7 @@ module vsr_tb;
     request_acknowledged = 0;
     request_value = 0;
     forever begin
-      @(posedge clk_reg);
+      @(posedge reg_clock);
       edges++;
       if (reg_ack === 1'b1) begin
         request_acknowledged = 1;
@@ -924,7 +941,7 @@ module vsr_tb;
       fail($sformatf("write to %h was not acknowledged", request_address));
     end
 
-    @(negedge clk_reg);
+    @(negedge reg_clock);
     reg_req = 0;
     reg_release_time = $realtime;
     request_pending = 0;
@@ -961,7 +978,7 @@ module vsr_tb;
   endtask
 
   task automatic settle_copies();
-    repeat (18) @(posedge clk_reg);
+    repeat (18) @(posedge reg_clock);
   endtask
 
   task automatic wait_ready(int limit = 400);
@@ -999,7 +1016,7 @@ module vsr_tb;
   endtask
 
   task automatic wait_reg_in_reset();
-    while (!reg_in_reset) @(posedge clk_reg);
+    while (!reg_in_reset) @(posedge reg_clock);
   endtask
 
   // waits
@@ -1086,7 +1103,7 @@ module vsr_tb;
   endtask
 
   task automatic expect_not_accepted(int id, int reg_cycles);
-    repeat (reg_cycles) @(posedge clk_reg);
+    repeat (reg_cycles) @(posedge reg_clock);
     if (pairs[id].state != PAIR_QUEUED) fail($sformatf("descriptor of pair %0d was accepted early", id));
   endtask
 
@@ -1285,6 +1302,46 @@ module vsr_tb;
     reg_read(ADDR_PAIRS, value);
     if (value !== 32'd7) fail($sformatf("PAIRS reads %0d after seven pairs", value));
     check_map();
+
+    test_clocking();
+  endtask
+
+  // scan_mode is switched only under both resets and while clk_reg is stopped
+  // low, so that the register clock select never passes a partial pulse
+  task automatic test_clocking();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    reg_clock_stopped = 1;
+    wait (!clk_reg);
+    @(negedge clk_core);
+    scan_mode = 1;
+    #(RESET_LENGTH);
+    rst_core_n = 1;
+    rst_reg_n = 1;
+
+    // register port, settings and a pair on clk_core alone
+    wait_ready();
+    check_map();
+    set_enable(1);
+    run_case(CASE_FLAT);
+    // the model times the status copies in clk_reg periods
+    #(16 * REG_PERIOD);
+    check_status_all();
+
+    // back to clk_reg
+    @(negedge clk_core);
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    #(RESET_LENGTH);
+    @(negedge clk_core);
+    scan_mode = 0;
+    reg_clock_stopped = 0;
+    #(RESET_LENGTH);
+    rst_core_n = 1;
+    rst_reg_n = 1;
+    wait_ready();
+    check_map();
   endtask
 
   task automatic test_core_reset();
@@ -1307,7 +1364,7 @@ module vsr_tb;
     fork
       reset_pulse(1, 0);
       begin
-        repeat (5) @(posedge clk_reg);
+        repeat (5) @(posedge reg_clock);
         reg_check(ADDR_STATUS);
       end
       begin
@@ -1330,8 +1387,8 @@ module vsr_tb;
     fork
       reset_pulse(1, 0);
       begin
-        while (core_fall_reg_edges < 4) @(posedge clk_reg);
-        @(negedge clk_reg);
+        while (core_fall_reg_edges < 4) @(posedge reg_clock);
+        @(negedge reg_clock);
         set_ramp(1, 32'hFFE0_0100);
       end
       begin
@@ -1354,7 +1411,7 @@ module vsr_tb;
     fork
       set_ramp(2, 32'h0020_0004);
       begin
-        repeat (2) @(posedge clk_reg);
+        repeat (2) @(posedge reg_clock);
         @(negedge clk_core);
         reset_pulse(1, 0);
       end
@@ -1408,7 +1465,7 @@ module vsr_tb;
     fork
       set_ramp(0, 32'h0040_0000);
       begin
-        repeat (2) @(posedge clk_reg);
+        repeat (2) @(posedge reg_clock);
         @(negedge clk_core);
         reset_pulse(0, 1);
       end
@@ -1431,7 +1488,7 @@ module vsr_tb;
     fork
       set_ramp(1, 32'hFFC0_0100);
       begin
-        repeat (2) @(posedge clk_reg);
+        repeat (2) @(posedge reg_clock);
         @(negedge clk_core);
         reset_pulse(0, 1);
       end
@@ -1455,7 +1512,7 @@ module vsr_tb;
     wait_core_cycles(1000);
     @(negedge clk_core);
     reset_pulse(0, 1);
-    repeat (18) @(posedge clk_reg);
+    repeat (18) @(posedge reg_clock);
     reg_check(ADDR_STATUS);
     reg_check(ADDR_PAIRS);
     next = new_pair(CASE_CONV_FAST, 2);
@@ -1494,7 +1551,7 @@ module vsr_tb;
     int id;
     bit final_value = core && !registers ? value : 1'b0;
     if (offset < 0) @(negedge clk_core);
-    else @(negedge clk_reg);
+    else @(negedge reg_clock);
     fork
       begin
         if (offset < 0) repeat (-offset) @(negedge clk_core);
@@ -1512,7 +1569,7 @@ module vsr_tb;
       end
     join
     wait_ready();
-    repeat (8) @(posedge clk_reg);
+    repeat (8) @(posedge reg_clock);
     if (final_value) begin
       if (pairs[id].state == PAIR_QUEUED) fail($sformatf("sweep offset %0d: CTRL.enable 1 was lost in the reset", offset));
     end else begin
@@ -1532,7 +1589,7 @@ module vsr_tb;
     set_ramp(0, case_ramp(CASE_NEGATIVE));
 
     // length of an undisturbed settings write, in core cycles
-    @(negedge clk_reg);
+    @(negedge reg_clock);
     start = $realtime;
     set_enable(1);
     span = int'(($realtime - start) / core_period) + 14;
@@ -1636,7 +1693,7 @@ module vsr_tb;
       begin
         #(REG_PHASE);
         forever begin
-          clk_reg = ~clk_reg;
+          clk_reg = reg_clock_stopped ? 1'b0 : ~clk_reg;
           #(REG_PERIOD / 2.0);
         end
       end
@@ -1690,6 +1747,8 @@ module vsr_tb;
     descriptor_delay = -1;
     blend_sink_hold = 0;
     record_sink_hold = 0;
+    reg_clock_stopped = 0;
+    reg_entering = 0;
     reg_low_edges = 0;
     reg_high_edges = 0;
     reg_in_reset = 0;
