@@ -53,6 +53,7 @@ ROUTE_DB := $(BUILD)/route/$(TOP).odb
 LAST_NETLIST := $(PLACE_NETLIST)
 
 include tools/flow.mk
+include tools/sim.mk
 -include mk/signoff.mk
 
 .PHONY: synth floorplan place picture readme-picture ir-sources eqcheck ci clean FORCE
@@ -125,12 +126,13 @@ eqcheck: $(EQCHECK_REPORT)
 
 ci:
 	$(MAKE) bench
+	$(MAKE) xcheck
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) eqcheck
 	$(MAKE) check-floorplan
 	$(MAKE) vt-mix
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
