@@ -50,13 +50,15 @@ PLACE_PICTURE := $(BUILD)/place/$(TOP).png
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
-LAST_NETLIST := $(PLACE_NETLIST)
+ROUTE_NETLIST := $(BUILD)/route/$(TOP).v
+LAST_NETLIST := $(ROUTE_NETLIST)
 
 include tools/flow.mk
 include tools/sim.mk
 -include mk/signoff.mk
+include mk/views.mk
 
-.PHONY: synth floorplan place picture readme-picture ir-sources eqcheck ci clean FORCE
+.PHONY: synth floorplan place cts route picture readme-picture ir-sources eqcheck ci clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -99,9 +101,7 @@ $(PLACE_PICTURE): $(PLACE_DB) flow/picture.tcl
 
 # The small copy for the README is scaled down from the full picture, because
 # the layout viewer leaves out cells that are under a pixel wide.
-readme-cts: $(CTS_DB)
-route: $(ROUTE_DB)
-picture: $(PLACE_PICTURE)
+readme-picture: $(PLACE_PICTURE)
 	magick $(PLACE_PICTURE) -resize 640x -colors 64 doc/images/vsr_placed.png
 
 # The clock tree and routing stages time both corners.
@@ -113,6 +113,8 @@ $(CTS_DB): $(BUILD)/cts/inputs.md5
 
 $(BUILD)/route/inputs.md5: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/route.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(PNR_DONT_USE))
+
+$(ROUTE_NETLIST): $(ROUTE_DB)
 
 $(ROUTE_DB): $(BUILD)/route/inputs.md5
 	STAGE_DIR=$(@D) INPUT_DB=$(CTS_DB) FAST_LIBS="$(FAST_LIBS)" $(RUN_PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
@@ -127,12 +129,14 @@ eqcheck: $(EQCHECK_REPORT)
 ci:
 	$(MAKE) bench
 	$(MAKE) xcheck
-	$(MAKE) place
+	$(MAKE) route
 	$(MAKE) early
 	$(MAKE) eqcheck
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan REQUIRE_CHAINS=1
 	$(MAKE) vt-mix
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) vt-mix PLACED_DEF=$(BUILD)/route/$(TOP).def
+	$(MAKE) check-route
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -2,6 +2,9 @@ source [file dirname [info script]]/setup.tcl
 
 global_placement -timing_driven -density $PLACE_DENSITY
 
+# scan chains by location, ahead of the buffering of scan_en and the legalizer
+source [file dirname [info script]]/scan_stitch.tcl
+
 # The channel blockages hold global placement to their density. The
 # legalizer takes any blockage that is not soft for a hard one and would empty
 # the channels, so they turn soft here. DEF takes no density on a soft

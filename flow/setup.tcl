@@ -10,8 +10,20 @@ if {[info exists ::env(INPUT_DB)]} {
     read_lef $lef
   }
 }
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+# From the clock tree on, hold is repaired at the fast corner while setup is
+# met at the slow one. The SRAM's one view serves both.
+if {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 if {![info exists ::env(INPUT_DB)]} {
   read_verilog $::env(INPUT_NETLIST)
@@ -101,5 +113,60 @@ proc report_utilization {file} {
     puts $report $line
     puts $line
   }
+  close $report
+}
+
+proc report_stage_timing {} {
+  set report [open $::stage_dir/timing.rpt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set line [format "%-8s setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    puts $report $line
+    puts $line
+  }
+  close $report
+}
+
+# late arrival of a rising clock edge at a pin, or nothing where none comes
+proc clock_arrival {clock corner pin} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    return {}
+  }
+  list $early $late
+}
+
+# Arrival of the clock edge at every register and SRAM clock pin. The spread
+# is taken midway between early and late, so that it leaves out the derates.
+proc report_clock_arrivals {clock corner file} {
+  set block [ord::get_db_block]
+  set report [open $file w]
+  puts $report "pin\tkind\tearly_ps\tlate_ps"
+  set lates {}
+  set earlies {}
+  set middles {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set arrival [clock_arrival $clock $corner $pin]
+    if {![llength $arrival]} {
+      continue
+    }
+    lassign $arrival early late
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
+    puts $report "[get_full_name $pin]\t$kind\t$early\t$late"
+    lappend earlies $early
+    lappend lates $late
+    lappend middles [expr {($early + $late) / 2}]
+  }
+  set line [format "%s at %s: %d clock pins, early %.1f to late %.1f ps, midway %.1f to %.1f ps, spread %.1f ps" \
+    $clock $corner [llength $lates] [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$lates] \
+    [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] \
+    [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]]
+  puts $report "# $line"
+  puts $line
   close $report
 }

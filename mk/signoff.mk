@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 
-.PHONY: bench early check-floorplan vt-mix
+.PHONY: bench early check-floorplan vt-mix check-route
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -15,7 +15,7 @@ early: $(PLACE_DB)
 # Before the chains are stitched the chain item reads N/A. REQUIRE_CHAINS=1 makes that a failure.
 check-floorplan: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)
-	DEF_FILE=$(PLACED_DEF) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FLOW_SETTINGS=$(FLOW_SETTINGS) \
+	REQUIRE_CHAINS=$(REQUIRE_CHAINS) DEF_FILE=$(PLACED_DEF) LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" FLOW_SETTINGS=$(FLOW_SETTINGS) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SIGNOFF_OUT)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_OUT)/check_floorplan.log; exit $$status
 
@@ -23,3 +23,7 @@ vt-mix: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)
 	tclsh scripts/vt_mix.tcl $(VT_MIX_ARGS) $(PLACED_DEF) > $(SIGNOFF_OUT)/vt_mix.log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_OUT)/vt_mix.log; exit $$status
+
+# Unrouted nets, router violations and negative slack fail unless signoff/pending lists them.
+check-route: $(ROUTE_DB)
+	python3 scripts/check_route.py $(BUILD)/route/route_checks.rpt signoff/pending

@@ -438,42 +438,57 @@ proc scan_output {inst} {
 
 # Follows scan_in through scan flops and single-input buffers or inverters to a scan_out port.
 # Returns the number of flops, or -1 where the chain breaks.
-proc chain_length {bterm} {
-    set net [$bterm getNet]
-    set flops 0
-    set steps 0
-    while {$net ne "NULL" && [incr steps] < 1000000} {
-        set next ""
-        foreach other [$net getBTerms] {
-            if {$other ne $bterm && [string match scan_out* [$other getName]]} {
-                return $flops
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [[$iterm getInst] getMaster]]} {
-                set output [scan_output [$iterm getInst]]
-                if {$output ne ""} {
-                    incr flops
-                    set next [$output getNet]
-                    break
+# Follows scan_in through scan flops to a scan_out port. Between two flops the link may pass
+# buffers and inverters that repair put in, beside side branches, so each link is searched
+# breadth first through single-input cells. Returns the number of flops, or -1 where the chain breaks.
+proc link_end {net} {
+    set frontier [list $net]
+    set seen [dict create $net 1]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set next_frontier {}
+        foreach candidate $frontier {
+            foreach other [$candidate getBTerms] {
+                if {[string match scan_out* [$other getName]]} {
+                    return [list port $other]
                 }
             }
-        }
-        if {$next eq ""} {
-            foreach iterm [$net getITerms] {
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [[$iterm getInst] getMaster]]} {
+                    return [list flop [$iterm getInst]]
+                }
+            }
+            foreach iterm [$candidate getITerms] {
                 if {[$iterm isInputSignal]} {
                     set output [single_output [$iterm getInst]]
-                    if {$output ne "" && [$output getNet] ne "NULL"} {
-                        set next [$output getNet]
-                        break
+                    if {$output ne "" && [$output getNet] ne "NULL" && ![dict exists $seen [$output getNet]]} {
+                        dict set seen [$output getNet] 1
+                        lappend next_frontier [$output getNet]
                     }
                 }
             }
         }
-        if {$next eq ""} {
+        set frontier $next_frontier
+    }
+    return {}
+}
+
+proc chain_length {bterm} {
+    set net [$bterm getNet]
+    set flops 0
+    while {$flops < 1000000} {
+        lassign [link_end $net] kind object
+        if {$kind eq "port"} {
+            return $flops
+        }
+        if {$kind ne "flop"} {
             return -1
         }
-        set net $next
+        set output [scan_output $object]
+        if {$output eq ""} {
+            return -1
+        }
+        incr flops
+        set net [$output getNet]
     }
     return -1
 }
