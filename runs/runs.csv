@@ -2,3 +2,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 synth_lanes4,b1a1061,synth,-374.7,-402917.2,,,,30585.0,96946,first synthesis count at LANES=4; working-tree vsr_top.sv; ideal clocks and fan-out wires
 synth_lanes2,b1a1061,synth,-281.1,-258422.3,,,,26924.4,69990,first synthesis count at LANES=2; working-tree vsr_top.sv; ideal clocks and fan-out wires; nearer 80000
 place_lanes2,8576a12,place,-8.2,-16.8,,,,12043.5,75948,slow corner func; flow SDC; before setup repair -73.8 ps; util 64.1%; SLVT 19.9%; placed netlist proved equal to the RTL
+route_a,850d188,route,-38.6,-8106.9,10.1,0,0,12810.2,81594,global-route estimates after repair (extraction not read back); first try stopped at fill (no LVT filler) and the rerun completed; SRAM clock candidates 30; hold margin 10; SLVT 27.2%; working tree had uncommitted flow files (scan_stitch cts route)
+route_b,3d36753,route,-10.9,-2041.3,-4.9,0,0,12867.3,84094,extracted; SRAM clock candidates 60; hold margin 10; hold miss on scan_in[6] at fast; insertion 357.4 ps spread 49.3 ps; SLVT 27.1%; working tree had uncommitted flow files
+route_c,3d36753,route,-12.8,-2386.4,12.2,0,0,,92234,extracted; hold margin 20 and repair on extracted wires with SLVT barred; SLVT 24.7%; util 67.9%; working tree had uncommitted flow files
+route_d,3d36753,route,-20.1,-1362.6,8.8,0,0,13481.4,91471,extracted; trunk rule given after the tree; 21 scan_en registers (flow SDC only) and one real at -0.1 ps; working tree had uncommitted flow files
+route_e,3d36753,route,-16.3,-3660.8,9.2,0,0,13306.7,,extracted; all clock nets above the leaves on M6-M7; 29 real registers missed (worst -12.8 ps); reverted; working tree had uncommitted flow files
+route_f,3d36753,route,-20.1,-1362.6,8.8,0,0,13481.4,91471,extracted slow setup and fast hold; CTS -81.8/-26955.2 (estimates); global route -65.6 before and -38.3 after repair; insertion 357.4 ps; register and SRAM spread 48.1 ps; SLVT 25.7/21.7/24.5% at place/cts/route; util 67.8%; scan chains 961-962; working tree had uncommitted flow files
