@@ -136,7 +136,8 @@ ci:
 	$(MAKE) vt-mix
 	$(MAKE) vt-mix PLACED_DEF=$(BUILD)/route/$(TOP).def
 	$(MAKE) check-route
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) check-clock
+	@echo "ci: 10 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 
-.PHONY: bench early check-floorplan vt-mix check-route
+.PHONY: bench early check-floorplan vt-mix check-route check-clock
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
@@ -27,3 +27,7 @@ vt-mix: $(PLACE_DB)
 # Unrouted nets, router violations and negative slack fail unless signoff/pending lists them.
 check-route: $(ROUTE_DB)
 	python3 scripts/check_route.py $(BUILD)/route/route_checks.rpt signoff/pending
+
+# Insertion delay and skew of clk_core at the slow corner, over register and SRAM clock pins.
+check-clock: $(ROUTE_DB)
+	python3 scripts/check_clock.py $(BUILD)/route/clock_arrivals.tsv
