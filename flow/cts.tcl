@@ -117,8 +117,10 @@ foreach {west east} $banks {
   set pins [list [[lindex $west 0] findITerm clk] [[lindex $east 0] findITerm clk]]
   set x [expr {([[[lindex $pins 0] getBBox] xCenter] + [[[lindex $pins 1] getBBox] xCenter]) / 2}]
   set y [expr {[[[lindex $pins 0] getBBox] yCenter] - round($CLOCK_SRAM_DROP * $units)}]
+  # The net and the buffer take different names, because a netlist reader
+  # refuses a cell and a wire of one name.
   set name clock_sram_$channel
-  set sram_net [odb::dbNet_create $block $name]
+  set sram_net [odb::dbNet_create $block ${name}_net]
   $sram_net setSigType CLOCK
   set buffer [odb::dbInst_create $block [$db findMaster $CLOCK_SRAM_CELL] $name]
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
