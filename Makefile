@@ -137,7 +137,8 @@ ci:
 	$(MAKE) vt-mix PLACED_DEF=$(BUILD)/route/$(TOP).def
 	$(MAKE) check-route
 	$(MAKE) check-clock
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) scan-sim
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
