@@ -29,3 +29,44 @@ xcheck:
 	  fi; \
 	done; \
 	exit $$status
+
+# scan shift through every chain
+SCAN_NETLIST ?= $(ROUTE_NETLIST)
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.tsv
+SCAN_DIR ?= build/scan_sim
+SCAN_THREADS ?= 2
+SCAN_PERIOD_NS ?= 10
+SCAN_SEED ?= 1
+CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+
+.PHONY: scan-sim
+
+# The kit models only the RVT cells. The LVT and SLVT models are the same
+# modules renamed, without the second copy of the shared primitives.
+$(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v: $(SCAN_DIR)/cells_%.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	awk '/^primitive/, /^endprimitive/ { next } { print }' $^ \
+	  | sed -E 's/^(module +[A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_$*/' > $@
+
+$(SCAN_DIR)/chains.args: $(SCAN_CHAINS) scripts/scan_chain_args.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chain_args.py $< $@
+
+# The netlist runs in four states from an unknown start, with zero delays.
+# A run passes only with exit code 0 and SCAN PASS as its verdict.
+scan-sim: $(SCAN_DIR)/chains.args $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+	@log=$(SCAN_DIR)/scan_sim.log; \
+	poppy sim --top vsr_scan_tb --timescale 1ns/1ps -nospecify --threads $(SCAN_THREADS) \
+	  --build-threads $(SCAN_THREADS) --seed $(SCAN_SEED) \
+	  tb/vsr_scan_tb.sv $(SCAN_NETLIST) sim/fakeram_256x128.sv $(CELL_MODELS) \
+	  $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v \
+	  -f $(SCAN_DIR)/chains.args +period_ns=$(SCAN_PERIOD_NS) +seed=$(SCAN_SEED) > $$log 2>&1; \
+	code=$$?; \
+	grep -E '^(scan shift|chain|ERROR)' $$log; \
+	verdict=$$(grep -E '^SCAN (PASS|FAIL)' $$log | tail -n 1); \
+	if [ $$code -eq 0 ] && [ "$$verdict" = "SCAN PASS" ]; then \
+	  echo "scan-sim $(SCAN_NETLIST): pass"; \
+	else \
+	  echo "scan-sim $(SCAN_NETLIST): fail, exit code $$code, see $$log"; \
+	  exit 1; \
+	fi
