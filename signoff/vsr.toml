@@ -35,7 +35,7 @@ reason = "Both resets are held inactive while the chains shift, and the reset sy
 # handshake toggles and reset states between the domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_settings_cdc.request_toggle", "u_settings_cdc.acknowledge_toggle", "u_status_cdc.request_toggle", "u_status_cdc.acknowledge_toggle", "rst_crossing", "u_reg_reset_sync.rst"]
+from = ["u_settings_cdc.request_toggle", "u_settings_cdc.acknowledge_toggle", "u_status_cdc.request_toggle", "u_status_cdc.acknowledge_toggle", "rst_crossing", "rst_reg"]
 reason = "Each toggle of a word handshake, and each domain's synchronized reset, enters the other domain through a two-flop vsr_sync."
 
 # words held through their handshake
