@@ -7,8 +7,8 @@ import sys
 ITEMS = {
     "unrouted_nets": ("vsr:routing:opens", lambda value: value > 0),
     "router_violations": ("vsr:routing:rules/*", lambda value: value > 0),
-    "setup_slack_ps": ("vsr:slack:setup/func/slow", lambda value: value < 0),
-    "hold_slack_ps": ("vsr:slack:hold/func/fast", lambda value: value < 0),
+    "setup_slack_ps": ("flow_setup_slack", lambda value: value < 0),
+    "hold_slack_ps": ("flow_hold_slack", lambda value: value < 0),
 }
 
 
