@@ -1145,23 +1145,21 @@ the closed design.
 RTL freeze
 ----------
 
-The RTL is not frozen. At freeze, the placed outline joins the
-specification's locked limits, and coverage joins the checks run on each
-landing.
+The RTL is frozen at commit 36f8022, the last change to ``rtl/``. After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit and in the run records.
 
-These have been run so far:
+At freeze the following had been run on that RTL:
 
-* the nine testbench runs at two lanes (``test=workload``, ``test=stalls``
-  with seeds 1 to 3, ``test=registers``, ``test=core_reset``,
-  ``test=reg_reset``, ``test=reset_sweep`` and ``test=errors``),
-* the unit testbenches whose figures are given under Pipelines,
-* the first synthesis count at both lane counts,
-* the equivalence check of the two-lane synthesized netlist against the RTL,
-* the first placement, with the floorplan check and the flow's IR estimate.
+* the nine testbench runs at two lanes, with line and branch coverage above
+  90% and mutants (29 of 30 and 18 of 20 caught),
+* the four-state reset run and the scan shift run through all 16 chains of
+  the routed netlist,
+* equivalence of the routed netlist with the RTL,
+* a whole sign-off run on the routed design in both modes, recorded in the
+  run record First sign-off run.
 
-The first placement misses setup by 130.5 ps, on the digit products of the
-cross-product multiplier in ``u_search``. The clock tree, routing, gate-level
-simulation, the scan shift simulation, the four-state reset simulation,
-sign-off timing in ``func`` and ``shift``, sign-off IR analysis, DRC, LVS and
-the Vt recovery have not been run yet. Figures that rest on the typical-only
-SRAM view are estimates.
+The misses of that run are hold in ``shift`` on three scan links into the
+register domain, 21 input ports without a buffer, and the static IR drop
+(3.7% on VDD and 4.4% on VSS). None of them calls for an RTL change. Figures
+that rest on the typical-only SRAM view are estimates.
