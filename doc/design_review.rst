@@ -24,7 +24,8 @@ nine.
      - The project simulates its own macro model, which overwrites the word,
        and the sign-off configuration names it.
      - ``test=workload``, eight back-to-back pairs of different data. The
-       gate-level runs of the sign-off's gatesim check are planned.
+       gate-level runs of the first sign-off run, on the synthesized and the
+       routed netlist from random and all-ones starts, pass.
    * - 2
      - The cell estimate was too low. Two 82 x 41-bit cross-product
        multipliers, with Sm and Smm accumulated in all 108 cells, give about
@@ -55,9 +56,9 @@ nine.
        clock gate in that domain.
      - ``test=core_reset``, ``test=reg_reset`` and ``test=reset_sweep``,
        which check that the control outputs hold their reset values during
-       each reset and are never unknown once it has acted. Planned: the
-       gate-level runs of gatesim from random and all-ones starts, and the
-       four-state reset simulation.
+       each reset and are never unknown once it has acted. The four-state
+       reset run (``make xcheck``) in CI, and the gate-level runs of the
+       first sign-off run.
    * - 5
      - A settings write that meets a core reset is lost or hangs, because the
        handshake is cleared. Either ``reg_ack`` never comes, or the core copy
@@ -92,8 +93,10 @@ nine.
      - ``shift`` holds only ``scan_mode`` by case analysis and times
        ``scan_en`` as an input. The flow's constraints leave ``scan_en``
        free.
-     - Planned: sign-off timing in ``shift``, and the scan shift simulation
-       through every chain
+     - Sign-off timing in ``shift`` in the first sign-off run, which misses
+       hold on three scan links into the register domain (listed as
+       pending), and the scan shift run through all 16 chains (``make
+       scan-sim``) in CI
    * - 8
      - At two lanes a lane sums 4,480 voxels, so the four-lane widths of 28
        and 20 bits overflow on bright slabs and rank flat slabs as
@@ -152,8 +155,8 @@ written.
      - None in the RTL. The outline is derived from the synthesized count,
        which holds no hold buffers, and a soft blockage keeps each channel
        at 40% density to leave them room.
-     - Planned: the cell count and utilization after hold repair, in the run
-       table
+     - The routed run ``route_f``: 91,471 cells and 67.8% utilization after
+       hold repair, with no overflow
    * - P3
      - Written as logic, the test clock mux was mapped by synthesis to an
        ``OA222`` cell with a redundant term in both clocks. Through that term
@@ -164,8 +167,8 @@ written.
        ``AO22x2_ASAP7_75t_R``. Synthesis carries no case analysis through
        the mux, so its constraints define ``clk_reg`` at the mux output too.
      - The netlist of the first synthesis count, which keeps both cells.
-       Planned: sign-off timing in ``func`` and the clock-domain crossing
-       check.
+       The first sign-off run: setup and hold in ``func`` met at every
+       corner, and the crossing check passes 8 of 8.
    * - P4
      - The read indices of the candidate pools in ``u_search`` are 5-bit
        registers without reset. Until the first comparison after a reset

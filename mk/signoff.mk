@@ -31,3 +31,16 @@ check-route: $(ROUTE_DB)
 # Insertion delay and skew of clk_core at the slow corner, over register and SRAM clock pins.
 check-clock: $(ROUTE_DB)
 	python3 scripts/check_clock.py $(BUILD)/route/clock_arrivals.tsv
+
+# The whole sign-off and the project's own scripts, each run even when an
+# earlier one fails, so that one pass lists every miss.
+.PHONY: signoff
+signoff: $(ROUTE_DB)
+	$(MAKE) gds
+	@status=0; \
+	for target in xcheck scan-sim check-clock check-route vt-mix; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	$(MAKE) check-floorplan REQUIRE_CHAINS=1 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	exit $$status
