@@ -1160,6 +1160,7 @@ At freeze the following had been run on that RTL:
   run record First sign-off run.
 
 The misses of that run are hold in ``shift`` on three scan links into the
-register domain, 21 input ports without a buffer, and the static IR drop
-(3.7% on VDD and 4.4% on VSS). None of them calls for an RTL change. Figures
-that rest on the typical-only SRAM view are estimates.
+register domain, 21 input ports without a buffer, the static IR drop (3.7%
+on VDD and 4.4% on VSS) and one DRC marker left by the router. None of them
+calls for an RTL change. Figures that rest on the typical-only SRAM view are
+estimates.

@@ -8,3 +8,4 @@ route_c,3d36753,route,-12.8,-2386.4,12.2,0,0,,92234,extracted; hold margin 20 an
 route_d,3d36753,route,-20.1,-1362.6,8.8,0,0,13481.4,91471,extracted; trunk rule given after the tree; 21 scan_en registers (flow SDC only) and one real at -0.1 ps; working tree had uncommitted flow files
 route_e,3d36753,route,-16.3,-3660.8,9.2,0,0,13306.7,,extracted; all clock nets above the leaves on M6-M7; 29 real registers missed (worst -12.8 ps); reverted; working tree had uncommitted flow files
 route_f,3d36753,route,-20.1,-1362.6,8.8,0,0,13481.4,91471,extracted slow setup and fast hold; CTS -81.8/-26955.2 (estimates); global route -65.6 before and -38.3 after repair; insertion 357.4 ps; register and SRAM spread 48.1 ps; SLVT 25.7/21.7/24.5% at place/cts/route; util 67.8%; scan chains 961-962; working tree had uncommitted flow files
+signoff_first,a3f5e25,signoff,2.6,0,-69.6,0,1,13481,91471,whole sign-off run: FAIL with 23 checks passing; setup func SS +2.6 ps; hold shift SS -69.6 ps on 3 scan links; IR 3.74% VDD 4.42% VSS; 1 DRC marker in 98 of 486 windows; 21 ports without buffer; power 109 mW
