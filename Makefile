@@ -58,7 +58,7 @@ include tools/sim.mk
 -include mk/signoff.mk
 include mk/views.mk
 
-.PHONY: synth floorplan place cts route picture readme-picture ir-sources eqcheck ci clean FORCE
+.PHONY: synth floorplan place cts route picture readme-picture ir-sources equivalence ci clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -124,14 +124,14 @@ $(ROUTE_DB): $(BUILD)/route/inputs.md5
 ir-sources: $(PLACE_DB)
 	python3 scripts/ir_sources.py $(BUILD)/place/$(TOP).def signoff/vsr.sources.toml
 
-eqcheck: $(EQCHECK_REPORT)
+equivalence: $(EQCHECK_REPORT)
 
 ci:
 	$(MAKE) bench
 	$(MAKE) xcheck
 	$(MAKE) route
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) check-floorplan REQUIRE_CHAINS=1
 	$(MAKE) vt-mix
 	$(MAKE) vt-mix PLACED_DEF=$(BUILD)/route/$(TOP).def

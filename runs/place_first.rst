@@ -52,7 +52,7 @@ no RTL change followed. The loader's paths to the macro pins stay the first
 candidates for a register in the channel beside each macro once hold
 buffers and the clock tree are in.
 
-Checks on the placed design: ``make eqcheck`` proved the placed netlist equal
+Checks on the placed design: ``make equivalence`` proved the placed netlist equal
 to the RTL (scan_en held at 0, scan outputs removed), ``make early`` gave
 SIGNOFF PARTIAL with every group it runs passing, ``make check-floorplan``
 passed with the chains not yet stitched, and ``make vt-mix`` passed.
