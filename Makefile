@@ -90,7 +90,7 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.md5
 $(BUILD)/place/inputs.md5: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl,$(SLOW_LIBS) $(PNR_DONT_USE))
 
-$(PLACE_NETLIST): $(PLACE_DB)
+$(PLACE_NETLIST) $(BUILD)/place/scan_chains.tsv: $(PLACE_DB)
 
 $(PLACE_DB): $(BUILD)/place/inputs.md5
 	STAGE_DIR=$(@D) INPUT_DB=$(FLOORPLAN_DB) $(RUN_PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
