@@ -109,7 +109,11 @@ The other 78,930 markers lie in 21 rules that stock blocks break too, which
 the check does not judge. The fix belongs to the routing stage.
 
 Record. The run had no row in ``runs/signoff.csv`` to compare with, so the
-check could not run. A later run with ``--record`` writes that row.
+check could not run. A second run on the same layout,
+``--record --only size,placement,slack,clocks,power,ir``, then wrote
+``runs/signoff.csv``. Its figures equal the whole run's (setup +2.597 ps,
+hold -69.6 ps, 108.9 mW, 66,830 synthesized cells), and it read the slack and
+drop misses as open under their pending rows.
 
 Other figures: power 109 mW on the workload at the typical corner (71 mW in
 the SRAMs), clock latency 313 ps and skew 46 ps as sign-off measures them,
