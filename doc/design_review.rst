@@ -45,7 +45,7 @@ nine.
      - The macro row sets the core width, at least 262.64 um, and the area
        sets the height.
      - ``scripts/check_floorplan.tcl`` in CI (macros inside the core, six
-       channels of 10.46 um)
+       channels of 10.14 um)
    * - 4
      - A synchronous reset does not reach a register behind a closed clock
        gate. From a random start a gated valid register keeps its value, so
