@@ -1,10 +1,14 @@
 include = ["signoff/vsr.limits.toml", "signoff/vsr.sources.toml"]
 design = "design.json"
 
+# layout build folder, moved for trial layouts with -D build=FOLDER
+[vars]
+build = "build/vsr"
+
 [files]
-synth = "build/vsr/synth/vsr_top.v"
-def = "build/vsr/route/vsr_top.def"
-gds = "build/vsr/final/vsr_top.gds"
+synth = "$build/synth/vsr_top.v"
+def = "$build/route/vsr_top.def"
+gds = "$build/final/vsr_top.gds"
 
 [[mode]]
 name = "func"
