@@ -63,7 +63,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=reset_sweep",
-      "+test=errors"
+      "+test=errors",
+      "+test=framing",
+      "+test=recovery"
     ],
     "timescale": "1ns/1ps"
   },

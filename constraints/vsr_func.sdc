@@ -40,7 +40,7 @@ proc port_budget {command outside delay ports} {
 }
 
 # volume stream
-port_budget set_input_delay $core_outside 250 {s_vol_tdata* s_vol_tvalid s_vol_tlast}
+port_budget set_input_delay $core_outside 250 {s_vol_tdata* s_vol_tvalid s_vol_tlast s_vol_tuser}
 port_budget set_output_delay $core_outside 250 s_vol_tready
 
 # descriptors

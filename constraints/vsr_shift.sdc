@@ -36,7 +36,7 @@ port_budget set_input_delay $outside $budget {scan_en scan_mode scan_in*}
 port_budget set_output_delay $outside $budget scan_out*
 
 # stream and link interfaces
-port_budget set_input_delay $outside $budget {s_vol_tdata* s_vol_tvalid s_vol_tlast s_desc_data* s_desc_valid m_blend_tready m_res_ready}
+port_budget set_input_delay $outside $budget {s_vol_tdata* s_vol_tvalid s_vol_tlast s_vol_tuser s_desc_data* s_desc_valid m_blend_tready m_res_ready}
 port_budget set_output_delay $outside $budget {s_vol_tready s_desc_ready m_blend_tdata* m_blend_tvalid m_blend_tlast m_res_data* m_res_valid m_res_last}
 
 # register port, on clk_core in scan mode

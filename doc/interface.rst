@@ -5,8 +5,10 @@ LUZERN-VSR interface
 ``clk_core`` domain, a register port in the ``clk_reg`` domain and the scan
 ports. A pair is started by a descriptor, its two slabs arrive on the volume
 stream, the blended interior leaves on the blended stream, and a four-word
-record closes the pair. Every stream, link and register-port output is driven
-by a register, so none depends on an input in the same cycle.
+record closes the pair. Every stream, link and register-port output except
+``s_vol_tready`` is driven by a register, so none depends on an input in the
+same cycle. ``s_vol_tready`` also depends on ``s_vol_tuser`` in the same cycle
+(section Volume stream).
 
 The arithmetic behind the blended voxels and the record values is given in
 the LUZERN-VSR specification, sections Search and Blend. The testbench takes
@@ -19,6 +21,15 @@ Ports
 Budgets are the external delays in mode ``func``. A ready signal carries the
 budget of its interface. In mode ``shift`` the timed ports have 30% of the
 10 ns period.
+
+Each budget counts from the mean arrival of the port's clock at the block's
+registers, not from the clock pin. The chip's clock tree must therefore reach
+the neighbouring registers at that mean arrival, which is the block's
+insertion delay (313 ps for ``clk_core`` at SS in the first sign-off run) and
+which the block's timing views carry. Counted from the ``clk_core`` pin, the
+east outputs would leave 338 ps and 373 ps for the insertion delay, the
+clock-to-output time and the output buffer, which no register on that tree
+meets. In the same run, ``m_res_last`` missed such a budget by 224 ps.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +91,13 @@ budget of its interface. In mode ``shift`` the timed ports have 30% of the
      - west
      - 250 ps
      - Last beat of a slab
+   * - ``s_vol_tuser``
+     - in
+     - 1
+     - core
+     - west
+     - 250 ps
+     - First beat of a pair
    * - ``s_vol_tready``
      - out
      - 1
@@ -304,8 +322,9 @@ sent in raster order, x fastest, then y, then z, so beat k of a slab holds
 x0 = 16 (k mod 4), y = (k div 4) mod 48 and z = k div 192.
 
 A pair is the moving slab (2,304 beats, 12 planes) followed by the fixed slab
-(768 beats, 4 planes), and ``s_vol_tlast`` is 1 on the last beat of each. The
-beats are written to the SRAM banks as below, and byte x mod 16 of the word
+(768 beats, 4 planes). ``s_vol_tuser`` is 1 on the first beat of the moving
+slab, which marks the start of the pair, and 0 on every other beat.
+``s_vol_tlast`` is 1 on the last beat of each slab. The beats are written to the SRAM banks as below, and byte x mod 16 of the word
 holds voxel x.
 
 .. list-table::
@@ -325,22 +344,39 @@ holds voxel x.
      - ``u_fbank_<y mod 3>``
      - 64 z + 4 (y div 3) + x0 div 16
 
-``s_vol_tready`` is 0 until a descriptor has been accepted. It stays 1 from
-its rise (see Latencies) until the pair's last beat has been transferred, so
-the block takes one beat in every cycle in which ``s_vol_tvalid`` is 1. It is
-0 from the cycle after that last beat until the next descriptor is accepted.
+A marked beat (``s_vol_tuser`` at 1) is taken only as the first beat of a
+pair whose descriptor has been accepted. From edge E + 2 after the acceptance
+at edge E (see Latencies) until that beat, ``s_vol_tready`` is 1, and unmarked
+beats are taken and discarded. At all other times while the core domain is out of reset,
+``s_vol_tready`` is the inverse of ``s_vol_tuser`` in the same cycle. A marked
+beat is then held back, and an unmarked beat is taken. Unmarked beats taken
+between pairs are discarded, so the block takes one beat in every cycle in
+which ``s_vol_tvalid`` is 1 and ``s_vol_tuser`` is 0. Note that
+``s_vol_tready`` depends on ``s_vol_tuser`` without a register between them.
 
-``s_vol_tlast`` closes each slab:
+The slabs are framed by ``s_vol_tlast`` and by the next pair's mark. The load
+of a pair is over at the first of these events, and the events other than the
+first are framing errors:
 
-* A slab whose ``s_vol_tlast`` comes before its beat count is short. It ends
-  at that beat, and the next beat belongs to the next slab.
-* A slab that reaches its beat count without ``s_vol_tlast`` is long. The
-  block takes and discards further beats up to and including the next beat
-  with ``s_vol_tlast``, and the beat after that belongs to the next slab.
+* ``s_vol_tlast`` on the last beat of the fixed slab. The pair is complete.
+* ``s_vol_tlast`` on a beat before the slab's beat count. The slab is short.
+* A slab reaches its beat count without ``s_vol_tlast``. The slab is long, and
+  its last counted beat ends the pair.
+* A marked beat is offered before the fixed slab is complete. The slab in
+  progress is short. The marked beat is not taken and opens the next pair.
 
-The next slab after the moving slab is the fixed slab. After the fixed slab
-the pair's load is over, and its last beat is the beat that closed the fixed
-slab. Outcomes are given under Result record.
+``s_vol_tlast`` on the last beat of the moving slab starts the fixed slab.
+After a framing error the rest of the pair's beats carry no mark, so they are
+taken and discarded, and the next pair starts at its mark. A lost
+``s_vol_tlast``, missing or extra beats, and a core reset in the middle of a
+slab therefore cost only the pair concerned. Outcomes are given under Result
+record.
+
+The mark is the only way in which the block finds a pair's first beat. If the
+mark of a pair is lost, its beats are discarded, and the waiting descriptor
+takes the beats of the next marked pair, so every later record belongs to the
+descriptor before it. A pair whose beats stop before its beat counts, without
+``s_vol_tlast``, waits for more beats until the next mark arrives.
 
 
 Blended stream
@@ -367,8 +403,8 @@ Every accepted descriptor yields one record of four words on ``m_res_data``,
 sent in order, with ``m_res_last`` at 1 on the fourth word only.
 ``m_res_valid`` may be 0 between words. For a pair with blended beats, the
 first word is offered only after the last blended beat has been taken. For a
-pair with a seam or framing error, it is offered after the pair's last volume
-beat.
+pair with a seam or framing error, it is offered once the pair's load is over
+(see Volume stream).
 
 .. list-table::
    :header-rows: 1
@@ -443,10 +479,11 @@ beat.
      - The descriptor's seam is 3
    * - 1
      - short_slab
-     - A slab of the pair was short
+     - A slab of the pair was short, or a marked beat came before the fixed
+       slab was complete
    * - 2
      - long_slab
-     - A slab of the pair was long
+     - A slab of the pair reached its beat count without ``s_vol_tlast``
    * - 3
      - unranked
      - An iteration found no ranked candidate
@@ -490,7 +527,8 @@ beat.
      - 0
      - 0, and den_f 0
 
-Flags 0 to 2 can occur together. Bits 3 to 5 are never set with bits 0 to 2.
+The seam error can occur with either framing flag. The framing flags exclude
+each other, because the first framing error ends the pair. Bits 3 to 5 are never set with bits 0 to 2.
 The flag unranked can only arise in the first iteration, because from the
 second iteration on the center is the previous winner and is ranked again.
 
@@ -512,9 +550,10 @@ begins at that edge.
    * - Descriptor
      - ``s_desc_ready`` falls at E. ``s_vol_tready`` rises at E + 2, so the
        first beat can be transferred at E + 3
-   * - Beat that closes the fixed slab
-     - ``s_vol_tready`` falls at E
-   * - Same beat, in a pair with a seam or framing error
+   * - Beat that ends the pair's load, or the edge that ends the cycle in
+       which a marked beat ends it
+     - From E on, ``s_vol_tready`` is the inverse of ``s_vol_tuser``
+   * - Same edge, in a pair with a seam or framing error
      - ``m_res_valid`` rises with the first record word at E + 4
    * - Last blended beat
      - ``m_res_valid`` rises with the first record word at E + 3
@@ -783,8 +822,12 @@ domain's reset has acted, whatever the state before.
 
 A core reset drops the pair in progress. The sink may see fewer than 560
 blended beats without ``m_blend_tlast``, or fewer than four record words
-without ``m_res_last``, and the source must start over with a descriptor. The
-block takes no further beat of the dropped pair.
+without ``m_res_last``, and the source must start over with a descriptor.
+From the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises (the
+fifth if the pin is sampled late), ``s_vol_tready`` follows the rules of
+section Volume stream. The remaining beats of the dropped pair carry no mark,
+so they are taken and discarded, and the next marked beat waits for a
+descriptor.
 
 From 5 ``clk_reg`` cycles after ``rst_core_n`` falls, ``STATUS.busy``,
 ``PAIRS``, ``LAST`` and ``LAST_FLAGS`` read 0, and they stay 0 after the reset
@@ -795,8 +838,9 @@ read their reset values. ``STATUS.busy`` follows the core again within 16
 
 After either reset the register file refreshes the core copies of ``CTRL``
 and ``RAMP0`` to ``RAMP2``, and ``s_desc_ready`` stays 0 until
-``STATUS.ready`` is 1. A descriptor or a volume beat offered in the first
-cycle after a reset waits for ``s_desc_ready`` and ``s_vol_tready``.
+``STATUS.ready`` is 1. A descriptor offered in the first cycle after a reset
+waits for ``s_desc_ready``. A marked volume beat offered then waits for a
+descriptor, and an unmarked one waits for ``s_vol_tready`` and is discarded.
 
 A register transfer not yet acknowledged when the register domain enters
 reset is dropped. A write is then lost, the register keeps its reset value,
@@ -815,9 +859,10 @@ Ordering and conflicts
 
    * - Case
      - Outcome
-   * - Volume beats offered before the descriptor
-     - ``s_vol_tready`` stays 0 and the beats wait until the descriptor is
-       accepted.
+   * - Marked beat offered before the descriptor
+     - ``s_vol_tready`` stays 0 and the beat waits until ``s_vol_tready``
+       rises after the descriptor is accepted (see Latencies). Unmarked beats offered between pairs are taken and
+       discarded.
    * - Descriptor offered while a pair is in progress
      - ``s_desc_ready`` stays 0 until the record's fourth word has been
        taken. The descriptor is then accepted if the other conditions hold.
@@ -834,9 +879,12 @@ Ordering and conflicts
    * - ``m_res_ready`` low
      - The record word waits, and so does the next descriptor.
    * - Long slab
-     - The extra beats up to and including the next ``s_vol_tlast`` are
-       taken and discarded, with ``s_vol_tready`` at 1. Their content is
-       ignored.
+     - The pair ends at the slab's last counted beat with a framing error.
+       The extra beats, and for a moving slab the fixed slab too, carry no
+       mark, so they are taken and discarded.
+   * - Marked beat during a pair's load
+     - The pair ends with a framing error (short slab) and the marked beat
+       opens the next pair.
    * - ``CTRL.enable`` cleared during a pair
      - The pair finishes and its record is sent. The next descriptor waits
        until ``CTRL.enable`` is 1 again.

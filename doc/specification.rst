@@ -298,6 +298,11 @@ ramp of the pair's seam, sampled when its descriptor is accepted:
 * a = 16·min(start, 256) + step·p, in 1/16 of a weight,
 * w = min(max(a, 0), 4096) >> 4.
 
+The ramp therefore starts at the slab's own coordinate 0, not at the first
+interior voxel, and w is rounded down after the clamp. For example, a ramp on
+x with start 0 and step 74 gives a = 296 and w = 18 at the first blended voxel
+(x = 4), so f = 200 and m = 100 blend to o = 107 there.
+
 step is a signed 16-bit value and p is at most 59, so \|step·p\| is at most
 1,933,312 and a fits a 22-bit signed value. w lies in 0 to 256. At w = 256 the
 output is f, and at w = 0 it is m. The numerator is at most
@@ -396,7 +401,16 @@ The loader registers each beat with its bank enables and word address. Banks
 second register stage at the middle of the macro row drives the other six
 banks (``u_mbank_20`` to ``u_mbank_22`` and the fixed banks), which are
 therefore written one cycle later. The load is reported done two cycles after
-the beat that closes the fixed slab, together with the last write.
+the cycle that ends it, together with the last write. That cycle takes the
+beat that closes the fixed slab, or the beat or the held-back mark at which a
+framing error is found.
+
+``s_vol_tready`` is the only output of the block that depends on an input in
+the same cycle. It is 0 while a marked beat (``s_vol_tuser``) must wait, so
+the path from ``s_vol_tuser`` to ``s_vol_tready`` passes through the block
+without a register. With 250 ps outside on either side it has
+714 − 250 − 250 − 21 = 193 ps inside, which is timed like any other port
+path.
 
 Blender
 ~~~~~~~
@@ -711,11 +725,12 @@ need. A shorter reset is outside the specification.
 Errors and special data
 -----------------------
 
-A pair with a seam or framing error is consumed in full (both slabs are read
-from the stream) but gets no search and no blend. Its record is sent right
-after the load with zero iterations, a zero shift and zero num, den and den_f.
-A framing error ends the slab concerned at its ``s_vol_tlast``, and the next
-slab and the next pair start in step.
+A pair with a seam error is loaded in full but gets no search and no blend.
+A framing error ends the pair's load at once, with no search and no blend.
+Either record is sent right after the load with zero iterations, a zero shift
+and zero num, den and den_f. Each pair's first beat carries ``s_vol_tuser``,
+and the loader discards unmarked beats between pairs, so the next pair starts
+in step after any framing error.
 
 .. list-table::
    :header-rows: 1
@@ -730,15 +745,20 @@ slab and the next pair start in step.
        seam error
    * - Short slab
      - ``s_vol_tlast`` arrives before the slab's beat count (2,304 moving,
-       768 fixed)
-     - The slab ends at that beat and the loader goes on with the next slab.
-       The beats taken are written to the banks. No search or blend, flag
-       short_slab, sticky bit short slab
+       768 fixed), or a marked beat is offered before the fixed slab is
+       complete
+     - The pair's load ends at that beat, or just before the marked beat,
+       which is not taken and opens the next pair. The beats taken are
+       written to the banks. No search or
+       blend, flag short_slab, sticky bit short slab
    * - Long slab
      - The slab reaches its beat count without ``s_vol_tlast``
-     - Further beats are discarded up to and including the next
-       ``s_vol_tlast``, then the loader goes on. No search or blend, flag
-       long_slab, sticky bit long slab
+     - The pair's load ends at the slab's last counted beat. No search or
+       blend, flag long_slab, sticky bit long slab
+   * - Unmarked beats between pairs
+     - Beats without ``s_vol_tuser`` after a pair's load is over, or after a
+       descriptor is accepted and before its marked beat
+     - Taken and discarded
    * - Flat slabs
      - The fixed slab, or the moving voxels paired with it, hold a single
        value, which gives num = 0 or den = 0 for all candidates
@@ -754,17 +774,19 @@ slab and the next pair start in step.
      - No sum overflows at either ``LANES`` value. num = 0 and den = 0, so
        unranked in iteration 1 as for flat slabs
 
-Errors accumulate. A framing flag is set when either slab of the pair had
-that error, and a pair can carry both framing flags and the seam error
-together.
+The seam error can come with one framing flag. The two framing flags exclude
+each other, because the first framing error ends the load.
 
-Framing by ``s_vol_tlast`` recovers from missing and extra beats but not from
-a lost ``s_vol_tlast`` on a moving slab of exactly 2,304 beats. The loader
-then discards the fixed slab as the tail of the moving slab and takes the
-following beats on the stream as the fixed slab. If the source holds those
-beats back until the next descriptor is accepted, the block waits forever,
-because the next descriptor is not accepted before the pair is over. The
-block has no timeout for this case.
+Counting beats alone could not tell where a pair starts after an error. A
+lost ``s_vol_tlast`` on a fixed slab made the loader discard the next pair's
+moving slab, and every later pair then took its fixed slab as its moving
+slab. A core reset in the middle of a slab had the same effect. With the
+mark, the rest of such a pair is discarded and the next pair starts at its
+mark. Two cases remain for the source to avoid. A pair whose mark is lost is
+discarded, and the waiting descriptor takes the next pair's beats, so every
+later descriptor is matched with the data of the pair after its own. A pair whose
+beats stop short without ``s_vol_tlast`` waits until more beats or the next
+mark arrive. The block has no timeout.
 
 
 Floorplan
@@ -931,8 +953,8 @@ Pins
      - Pins
    * - West
      - 170.64 um
-     - ``s_vol_*`` (131), ``s_desc_*`` (66)
-     - 197
+     - ``s_vol_*`` (132), ``s_desc_*`` (66)
+     - 198
    * - East
      - 170.64 um
      - ``m_blend_*`` (131), ``m_res_*`` (67)

@@ -151,6 +151,14 @@ class Blend(unittest.TestCase):
         self.assertEqual(model.ramp_weight(ramp_axis3, 9, 9, 1), 162)
         self.assertEqual(model.ramp_fields(0xFA2405FF), (0x1FF, 2, -1500))
 
+    def test_origin(self):
+        ramp_x = model.ramp_register(0, 0, 74)
+        self.assertEqual([model.ramp_weight(ramp_x, x, 4, 0) for x in (4, 5, 7, 55, 56, 59)], [18, 23, 32, 254, 256, 256])
+        fixed = model.make_slab(model.FIXED_DEPTH, 200)
+        moving = model.make_slab(model.MOVING_DEPTH, 100)
+        voxels = model.blend(fixed, moving, (0, 0, 0), ramp_x)
+        self.assertEqual([voxels[x - 4] for x in (4, 5, 6, 7, 10, 20, 55, 56, 59)], [107, 109, 111, 113, 118, 136, 199, 200, 200])
+
     def test_voxels(self):
         self.assertEqual(model.blend_voxel(200, 60, 35), 79)
         self.assertEqual(model.blend_voxel(1, 2, 128), 2)
@@ -177,6 +185,116 @@ class Blend(unittest.TestCase):
         voxels = model.blend(fixed, moving, (-3, 2, 1), model.ramp_register(0, 0, 0))
         self.assertEqual(voxels[0], 1 + 2 * 6 + 3 * 5)
         self.assertEqual(voxels[-1], 56 + 2 * 45 + 3 * 8)
+
+
+def stream(*segments):
+    marks = []
+    lasts = []
+    for count, marked, last in segments:
+        marks += [marked and index == 0 for index in range(count)]
+        lasts += [last and index == count - 1 for index in range(count)]
+    return marks, lasts
+
+
+def pair_segments(moving=model.MOVING_BEATS, fixed=model.FIXED_BEATS, moving_last=True, fixed_last=True):
+    segments = [(moving, True, moving_last)]
+    if fixed:
+        segments.append((fixed, False, fixed_last))
+    return segments
+
+
+PAIR = model.MOVING_BEATS + model.FIXED_BEATS
+
+
+class Framing(unittest.TestCase):
+    def assert_clean(self, frame, first):
+        self.assertEqual(frame.first, first)
+        self.assertEqual(frame.moving, list(range(first, first + model.MOVING_BEATS)))
+        self.assertEqual(frame.fixed, list(range(first + model.MOVING_BEATS, first + PAIR)))
+        self.assertEqual((frame.flags, frame.complete, frame.dropped), (0, True, False))
+
+    def test_pairs(self):
+        frames, discarded = model.frame_stream(*stream(*pair_segments(), *pair_segments()))
+        self.assertEqual(len(frames), 2)
+        self.assert_clean(frames[0], 0)
+        self.assert_clean(frames[1], PAIR)
+        self.assertEqual(discarded, [])
+
+    def test_lost_fixed_last(self):
+        segments = pair_segments(fixed_last=False) + pair_segments() + pair_segments()
+        frames, discarded = model.frame_stream(*stream(*segments))
+        self.assertEqual(len(frames), 3)
+        self.assertEqual(frames[0].flags, model.FLAG_LONG_SLAB)
+        self.assertEqual(len(frames[0].fixed), model.FIXED_BEATS)
+        self.assert_clean(frames[1], PAIR)
+        self.assert_clean(frames[2], 2 * PAIR)
+        self.assertEqual(discarded, [])
+
+    def test_lost_moving_last(self):
+        segments = pair_segments(moving_last=False) + pair_segments()
+        frames, discarded = model.frame_stream(*stream(*segments))
+        self.assertEqual(len(frames), 2)
+        self.assertEqual(frames[0].flags, model.FLAG_LONG_SLAB)
+        self.assertEqual((len(frames[0].moving), frames[0].fixed), (model.MOVING_BEATS, []))
+        self.assertEqual(discarded, list(range(model.MOVING_BEATS, PAIR)))
+        self.assert_clean(frames[1], PAIR)
+
+    def test_long_slab_tail(self):
+        segments = pair_segments(moving=model.MOVING_BEATS + 37) + pair_segments()
+        frames, discarded = model.frame_stream(*stream(*segments))
+        self.assertEqual(frames[0].flags, model.FLAG_LONG_SLAB)
+        self.assertEqual(len(discarded), 37 + model.FIXED_BEATS)
+        self.assert_clean(frames[1], PAIR + 37)
+
+    def test_core_reset(self):
+        cut = model.MOVING_BEATS + 300
+        segments = pair_segments() + pair_segments() + pair_segments()
+        frames, discarded = model.frame_stream(*stream(*segments), resets={cut})
+        self.assertTrue(frames[0].dropped)
+        self.assertEqual(len(frames[0].fixed), 300)
+        self.assertEqual(discarded, list(range(cut, PAIR)))
+        self.assert_clean(frames[1], PAIR)
+        self.assert_clean(frames[2], 2 * PAIR)
+
+    def test_mark_in_moving_slab(self):
+        segments = pair_segments(moving=1500, fixed=0, moving_last=False) + pair_segments()
+        frames, discarded = model.frame_stream(*stream(*segments))
+        self.assertEqual(frames[0].flags, model.FLAG_SHORT_SLAB)
+        self.assertEqual(frames[0].moving, list(range(1500)))
+        self.assertEqual(discarded, [])
+        self.assert_clean(frames[1], 1500)
+
+    def test_mark_in_fixed_slab(self):
+        segments = pair_segments(fixed=500, fixed_last=False) + pair_segments()
+        frames, discarded = model.frame_stream(*stream(*segments))
+        self.assertEqual(frames[0].flags, model.FLAG_SHORT_SLAB)
+        self.assertEqual(len(frames[0].fixed), 500)
+        self.assert_clean(frames[1], model.MOVING_BEATS + 500)
+
+    def test_short_slab(self):
+        segments = pair_segments(moving=1000) + pair_segments()
+        frames, discarded = model.frame_stream(*stream(*segments))
+        self.assertEqual(frames[0].flags, model.FLAG_SHORT_SLAB)
+        self.assertEqual(len(frames[0].moving), 1000)
+        self.assertEqual(discarded, list(range(1000, 1000 + model.FIXED_BEATS)))
+        self.assert_clean(frames[1], 1000 + model.FIXED_BEATS)
+
+        frames, _ = model.frame_stream(*stream((1, True, True), *pair_segments()))
+        self.assertEqual((frames[0].moving, frames[0].flags), ([0], model.FLAG_SHORT_SLAB))
+        self.assert_clean(frames[1], 1)
+
+    def test_unmarked_between_pairs(self):
+        segments = [(37, False, True)] + pair_segments() + [(23, False, False)] + pair_segments()
+        frames, discarded = model.frame_stream(*stream(*segments))
+        self.assertEqual(len(frames), 2)
+        self.assert_clean(frames[0], 37)
+        self.assert_clean(frames[1], 37 + PAIR + 23)
+        self.assertEqual(discarded, list(range(37)) + list(range(37 + PAIR, 37 + PAIR + 23)))
+
+    def test_unfinished(self):
+        frames, _ = model.frame_stream(*stream(*pair_segments(fixed=100, fixed_last=False)))
+        self.assertFalse(frames[0].complete)
+        self.assertEqual(len(frames[0].fixed), 100)
 
 
 class Records(unittest.TestCase):

@@ -64,6 +64,72 @@ def pair_beats(moving, fixed):
     return slab_beats(moving) + slab_beats(fixed)
 
 
+# stream framing
+
+@dataclass
+class Frame:
+    first: int
+    moving: list = field(default_factory=list)
+    fixed: list = field(default_factory=list)
+    flags: int = 0
+    complete: bool = False
+    dropped: bool = False
+
+
+def frame_stream(marks, lasts, resets=()):
+    # every marked beat is taken to meet a descriptor in time, and a core
+    # reset before beat i drops the pair in progress
+    frames = []
+    discarded = []
+    frame = None
+    slab = None
+    index = 0
+
+    while index < len(marks):
+        if index in resets and frame is not None:
+            frame.dropped = True
+            frame = None
+        marked = marks[index]
+        last = lasts[index]
+        flags = None
+
+        if frame is None:
+            if marked:
+                frame = Frame(index)
+                frames.append(frame)
+                slab = frame.moving
+            else:
+                discarded.append(index)
+                index += 1
+                continue
+        elif marked:
+            # the marked beat ends the load and is left for the next pair
+            frame.flags = FLAG_SHORT_SLAB
+            frame.complete = True
+            frame = None
+            continue
+
+        slab.append(index)
+        size = MOVING_BEATS if slab is frame.moving else FIXED_BEATS
+        if last and len(slab) == size:
+            if slab is frame.moving:
+                slab = frame.fixed
+            else:
+                flags = 0
+        elif last:
+            flags = FLAG_SHORT_SLAB
+        elif len(slab) == size:
+            flags = FLAG_LONG_SLAB
+
+        if flags is not None:
+            frame.flags = flags
+            frame.complete = True
+            frame = None
+        index += 1
+
+    return frames, discarded
+
+
 # bank layout
 
 def moving_bank_name(y, z):

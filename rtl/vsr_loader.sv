@@ -11,6 +11,7 @@ module vsr_loader (
   input  logic [127:0] s_vol_tdata,
   input  logic         s_vol_tvalid,
   input  logic         s_vol_tlast,
+  input  logic         s_vol_tuser,
   output logic         s_vol_tready,
 
   output logic [8:0]   mb_we,
@@ -21,17 +22,19 @@ module vsr_loader (
   output logic [127:0] far_wdata
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
+    START,
     MOVING,
-    MOVING_DISCARD,
-    FIXED,
-    FIXED_DISCARD
+    FIXED
   } state_t;
 
   state_t       state;
   state_t       state_next;
+  logic         accepting;
+  logic         marked;
   logic         beat;
+  logic         first_beat;
   logic         writing;
   logic         fixed_slab;
   logic         slab_end;
@@ -57,11 +60,19 @@ module vsr_loader (
   logic         near_clk;
   logic         far_clk;
 
+  // stream handshake
+  // A marked beat opens a pair, so it is taken only while a descriptor waits
+  // for its data. Everywhere else it is held back by a ready that follows
+  // s_vol_tuser in the same cycle, and other beats are taken and discarded.
+  assign marked = s_vol_tvalid & s_vol_tuser;
+  assign s_vol_tready = accepting & ((state == START) | ~s_vol_tuser);
+
   // beat position
   // the fixed slab steps z_quotient once a plane with z_remainder held at 0,
   // so the word address is {z_quotient, y_quotient, x_word} for both slabs
   assign beat = s_vol_tvalid & s_vol_tready;
-  assign writing = beat & ((state == MOVING) | (state == FIXED));
+  assign first_beat = beat & s_vol_tuser & (state == START);
+  assign writing = first_beat | (beat & ((state == MOVING) | (state == FIXED)));
   assign slab_end = beat & s_vol_tlast;
   assign fixed_slab = state == FIXED;
   assign row_end = x_word == 2'd3;
@@ -97,6 +108,8 @@ module vsr_loader (
   end
 
   // slab framing
+  // Any framing error ends the pair at once. The rest of its beats are then
+  // discarded as unmarked beats, up to the next pair's mark.
   always_comb begin
     state_next = state;
     short_next = 1'b0;
@@ -105,35 +118,46 @@ module vsr_loader (
     case (state)
       IDLE: begin
         if (load_start) begin
+          state_next = START;
+        end
+      end
+      START: begin
+        if (first_beat && s_vol_tlast) begin
+          short_next = 1'b1;
+          done_next = 1'b1;
+          state_next = IDLE;
+        end else if (first_beat) begin
           state_next = MOVING;
         end
       end
       MOVING: begin
-        if (slab_end) begin
-          short_next = ~last_position;
+        if (marked) begin
+          short_next = 1'b1;
+          done_next = 1'b1;
+          state_next = IDLE;
+        end else if (slab_end && last_position) begin
           state_next = FIXED;
+        end else if (slab_end) begin
+          short_next = 1'b1;
+          done_next = 1'b1;
+          state_next = IDLE;
         end else if (writing && last_position) begin
           long_next = 1'b1;
-          state_next = MOVING_DISCARD;
-        end
-      end
-      MOVING_DISCARD: begin
-        if (slab_end) begin
-          state_next = FIXED;
+          done_next = 1'b1;
+          state_next = IDLE;
         end
       end
       FIXED: begin
-        if (slab_end) begin
+        if (marked) begin
+          short_next = 1'b1;
+          done_next = 1'b1;
+          state_next = IDLE;
+        end else if (slab_end) begin
           short_next = ~last_position;
           done_next = 1'b1;
           state_next = IDLE;
         end else if (writing && last_position) begin
           long_next = 1'b1;
-          state_next = FIXED_DISCARD;
-        end
-      end
-      FIXED_DISCARD: begin
-        if (slab_end) begin
           done_next = 1'b1;
           state_next = IDLE;
         end
@@ -147,10 +171,10 @@ module vsr_loader (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      s_vol_tready <= 1'b0;
+      accepting <= 1'b0;
     end else begin
       state <= state_next;
-      s_vol_tready <= state_next != IDLE;
+      accepting <= 1'b1;
     end
   end
 

@@ -9,6 +9,7 @@ module vsr_top #(
   input  logic [127:0] s_vol_tdata,
   input  logic         s_vol_tvalid,
   input  logic         s_vol_tlast,
+  input  logic         s_vol_tuser,
   output logic         s_vol_tready,
 
   input  logic [63:0]  s_desc_data,
@@ -314,6 +315,7 @@ module vsr_top #(
     .s_vol_tdata  (s_vol_tdata),
     .s_vol_tvalid (s_vol_tvalid),
     .s_vol_tlast  (s_vol_tlast),
+    .s_vol_tuser  (s_vol_tuser),
     .s_vol_tready (s_vol_tready),
     .mb_we        (mb_we),
     .fb_we        (fb_we),

@@ -23,6 +23,7 @@ module vsr_scan_tb;
     .s_vol_tdata(128'd0),
     .s_vol_tvalid(1'b0),
     .s_vol_tlast(1'b0),
+    .s_vol_tuser(1'b0),
     .s_vol_tready(),
     .s_desc_data(64'd0),
     .s_desc_valid(1'b0),

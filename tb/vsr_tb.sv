@@ -9,7 +9,7 @@ module vsr_tb;
   localparam realtime REG_PHASE = 1.093;
   localparam realtime RESET_LENGTH = 8 * REG_PERIOD;
 
-  localparam int CASES = 11;
+  localparam int CASES = 12;
   localparam int CASE_WALK8 = 0;
   localparam int CASE_EDGE3 = 1;
   localparam int CASE_CONV_FAST = 2;
@@ -21,6 +21,10 @@ module vsr_tb;
   localparam int CASE_RAMP_Z = 8;
   localparam int CASE_TIE = 9;
   localparam int CASE_WALK8_EDGE = 10;
+  localparam int CASE_RAMP_X = 11;
+
+  // ramp on x, start 0, step 74
+  localparam logic [31:0] RAMP_X = 32'h004A_0000;
 
   localparam int PAIR_QUEUED = 0;
   localparam int PAIR_ACCEPTED = 1;
@@ -38,6 +42,11 @@ module vsr_tb;
   localparam int READY_HIGH = 1;
   localparam int READY_UNKNOWN = 2;
 
+  localparam int LOAD_IDLE = 0;
+  localparam int LOAD_WAIT = 1;
+  localparam int LOAD_MOVING = 2;
+  localparam int LOAD_FIXED = 3;
+
   // ports
   logic clk_core;
   logic rst_core_n;
@@ -46,6 +55,7 @@ module vsr_tb;
   logic [127:0] s_vol_tdata;
   logic s_vol_tvalid;
   logic s_vol_tlast;
+  logic s_vol_tuser;
   wire s_vol_tready;
   logic [63:0] s_desc_data;
   logic s_desc_valid;
@@ -80,6 +90,7 @@ module vsr_tb;
     .s_vol_tdata(s_vol_tdata),
     .s_vol_tvalid(s_vol_tvalid),
     .s_vol_tlast(s_vol_tlast),
+    .s_vol_tuser(s_vol_tuser),
     .s_vol_tready(s_vol_tready),
     .s_desc_data(s_desc_data),
     .s_desc_valid(s_desc_valid),
@@ -129,12 +140,23 @@ module vsr_tb;
     logic [63:0] descriptor;
     logic [15:0] tag;
     logic [1:0] seam;
+    int lead_beats;
+    bit marked;
     int moving_beats;
+    bit moving_last;
     int fixed_beats;
+    bit fixed_last;
+    int hold_for;
     logic [7:0] error_flags;
     int state;
     logic [31:0] ramp;
     logic [3:0][63:0] record;
+    logic [63:0] record_seen;
+    bit load_over;
+    longint load_end_cycle;
+    int loaded_beats;
+    int discarded_beats;
+    int mark_wait_cycles;
     longint accept_cycle;
     longint first_beat_cycle;
     longint last_blend_cycle;
@@ -147,6 +169,7 @@ module vsr_tb;
   int pairs_sent;
   int pairs_finished;
   logic [127:0] blend_expected [BLEND_BEATS];
+  logic [127:0] blend_seen [BLEND_BEATS];
 
   // core domain state
   longint core_cycle;
@@ -155,6 +178,9 @@ module vsr_tb;
   bit core_in_reset;
   bit core_acted;
   int current;
+  int load_state;
+  int load_count;
+  longint load_window;
   int volume_taken;
   int blend_count;
   int record_count;
@@ -233,6 +259,7 @@ module vsr_tb;
       CASE_RAMP_Y: return "ramp_y";
       CASE_RAMP_Z: return "ramp_z";
       CASE_TIE: return "tie";
+      CASE_RAMP_X: return "ramp_x";
       default: return "walk8_edge";
     endcase
   endfunction
@@ -308,6 +335,10 @@ module vsr_tb;
     string stem = {"tests/cases/", case_name(case_id)};
     logic [63:0] word;
     if (case_loaded[case_id]) return;
+    if (case_id == CASE_RAMP_X) begin
+      flat_case(case_id, 8'd100, 8'd200, RAMP_X);
+      return;
+    end
     if (!check_file({stem, ".vol.hex"}, PAIR_BEATS)) return;
     if (!check_file({stem, ".blend.hex"}, BLEND_BEATS)) return;
     if (!check_file({stem, ".rec.hex"}, RECORD_WORDS)) return;
@@ -339,6 +370,22 @@ module vsr_tb;
     end
   endfunction
 
+  // both slabs are flat, so the search is unranked in iteration 1 with shift 0
+  // and num, den and den_f all 0, and the record is typed from those rules
+  function automatic void flat_case(int case_id, logic [7:0] moving, logic [7:0] fixed, logic [31:0] ramp);
+    for (int index = 0; index < PAIR_BEATS; index++) begin
+      case_volume[case_id][index] = {16{index < MOVING_BEATS ? moving : fixed}};
+    end
+    case_record[case_id][0] = record_word0(16'h0, 2'd0, 8'h08, 1, 0, 0, 0);
+    for (int word = 1; word < RECORD_WORDS; word++) case_record[case_id][word] = 64'h0;
+    case_config[case_id][0] = 32'h0;
+    case_config[case_id][1] = ramp;
+    case_config[case_id][2] = 1;
+    case_config[case_id][3] = 32'h08;
+    for (int word = 4; word < 8; word++) case_config[case_id][word] = 32'h0;
+    case_loaded[case_id] = 1;
+  endfunction
+
   // pair creation
 
   function automatic int new_pair(int case_id, int seam = -1, int moving_beats = MOVING_BEATS,
@@ -350,12 +397,14 @@ module vsr_tb;
     pair.seam = seam < 0 ? case_config[case_id][0][17:16] : 2'(seam);
     pair.descriptor = {draw(STREAM_MAIN, 0), draw(STREAM_MAIN, 0)};
     pair.descriptor[17:0] = {pair.seam, pair.tag};
+    pair.lead_beats = 0;
+    pair.marked = 1;
     pair.moving_beats = moving_beats;
+    pair.moving_last = 1;
     pair.fixed_beats = fixed_beats;
-    pair.error_flags = 8'h00;
-    if (pair.seam == 2'd3) pair.error_flags |= FLAG_SEAM;
-    if (moving_beats < MOVING_BEATS || fixed_beats < FIXED_BEATS) pair.error_flags |= FLAG_SHORT;
-    if (moving_beats > MOVING_BEATS || fixed_beats > FIXED_BEATS) pair.error_flags |= FLAG_LONG;
+    pair.fixed_last = 1;
+    pair.hold_for = -1;
+    pair.error_flags = pair.seam == 2'd3 ? FLAG_SEAM : 8'h00;
     pair.state = PAIR_QUEUED;
     pair.ramp = 32'h0;
     if (pair.error_flags != 0) begin
@@ -371,6 +420,12 @@ module vsr_tb;
       pair.record[2] = case_record[case_id][2];
       pair.record[3] = case_record[case_id][3];
     end
+    pair.record_seen = '0;
+    pair.load_over = 0;
+    pair.load_end_cycle = -1;
+    pair.loaded_beats = 0;
+    pair.discarded_beats = 0;
+    pair.mark_wait_cycles = 0;
     pair.accept_cycle = -1;
     pair.first_beat_cycle = -1;
     pair.last_blend_cycle = -1;
@@ -387,23 +442,36 @@ module vsr_tb;
     return case_config[case_id][1];
   endfunction
 
-  function automatic logic [128:0] pair_beat(int id, int index);
+  function automatic int stream_beats(int id);
+    return pairs[id].lead_beats + pairs[id].moving_beats + pairs[id].fixed_beats;
+  endfunction
+
+  // {s_vol_tuser, s_vol_tlast, s_vol_tdata} of beat index of the pair's stream
+  function automatic logic [129:0] pair_beat(int id, int index);
     int moving_beats = pairs[id].moving_beats;
     int fixed_beats = pairs[id].fixed_beats;
     int case_id = pairs[id].case_id;
     logic [127:0] filler;
     filler = {mix(id, index), mix(index, 1), mix(index, 2), mix(id, 3)};
+    if (index < pairs[id].lead_beats) return {1'b0, index % 7 == 3, filler};
+    index -= pairs[id].lead_beats;
     if (index < moving_beats) begin
-      return {index == moving_beats - 1, index < MOVING_BEATS ? case_volume[case_id][index] : filler};
+      return {index == 0 && pairs[id].marked, pairs[id].moving_last && index == moving_beats - 1,
+              index < MOVING_BEATS ? case_volume[case_id][index] : filler};
     end
     index -= moving_beats;
-    return {index == fixed_beats - 1, index < FIXED_BEATS ? case_volume[case_id][MOVING_BEATS + index] : filler};
+    return {1'b0, pairs[id].fixed_last && index == fixed_beats - 1,
+            index < FIXED_BEATS ? case_volume[case_id][MOVING_BEATS + index] : filler};
   endfunction
 
   function automatic void send_pair(int id);
     descriptor_queue.push_back(id);
     volume_queue.push_back(id);
     pairs_sent++;
+  endfunction
+
+  function automatic void send_volume_only(int id);
+    volume_queue.push_back(id);
   endfunction
 
   function automatic void send_descriptor_only(int id);
@@ -428,6 +496,9 @@ module vsr_tb;
       end
       pairs[id].ramp = model_ramp[pairs[id].seam];
     end
+    load_state = LOAD_WAIT;
+    load_count = 0;
+    load_window = core_cycle + 3;
     if (pairs[id].error_flags == 0) begin
       word = pairs[id].record[0];
       compute_blend(pairs[id].case_id, record_shift(word, 40), record_shift(word, 44), record_shift(word, 48),
@@ -438,7 +509,7 @@ module vsr_tb;
   endfunction
 
   function automatic bit near_reg_reset_edge();
-    realtime window = 4 * REG_PERIOD;
+    realtime window = 5 * REG_PERIOD;
     return ($realtime - reg_fall_time < window) || ($realtime - reg_rise_time < window);
   endfunction
 
@@ -469,6 +540,27 @@ module vsr_tb;
     blend_held = 0;
     record_held = 0;
     model_busy = 0;
+    load_state = LOAD_IDLE;
+  endfunction
+
+  // the load of a pair is over, with the framing flags found
+  function automatic void end_load(int id, logic [7:0] framing);
+    pairs[id].error_flags |= framing;
+    pairs[id].load_over = 1;
+    pairs[id].load_end_cycle = core_cycle;
+    if (pairs[id].error_flags != 0) begin
+      pairs[id].record[0] = record_word0(pairs[id].tag, pairs[id].seam, pairs[id].error_flags, 0, 0, 0, 0);
+      pairs[id].record[1] = 64'h0;
+      pairs[id].record[2] = 64'h0;
+      pairs[id].record[3] = 64'h0;
+    end
+    load_state = LOAD_IDLE;
+  endfunction
+
+  function automatic void count_beat(bit loaded);
+    if (volume_id < 0) return;
+    if (loaded) pairs[volume_id].loaded_beats++;
+    else pairs[volume_id].discarded_beats++;
   endfunction
 
   // core domain checks
@@ -487,29 +579,70 @@ module vsr_tb;
     end
   endfunction
 
+  // s_vol_tready is the inverse of s_vol_tuser, except from the third edge
+  // after a descriptor until its marked beat, where it is 1, and for five
+  // edges after the core reset pin rises, where it may still be 0
   function automatic void check_volume(int pair_before);
-    int total;
-    bit owed = 0;
-    if (pair_before >= 0) begin
-      total = pairs[pair_before].moving_beats + pairs[pair_before].fixed_beats;
-      owed = volume_taken < total;
+    bit expected;
+    bit taken;
+    expected = load_state == LOAD_WAIT && core_cycle >= load_window ? 1'b1 : !s_vol_tuser;
+    if (core_high_edges <= 5) begin
+      if (s_vol_tready === 1'b1 && !expected) fail("s_vol_tready is 1 for a marked beat after the core reset");
+    end else if (s_vol_tready !== expected) begin
+      fail($sformatf("s_vol_tready is %b with s_vol_tuser %b, expected %b (load state %0d)",
+                     s_vol_tready, s_vol_tuser, expected, load_state));
     end
-    if (s_vol_tready === 1'b1 && !owed) begin
-      fail("s_vol_tready is 1 while no accepted pair is owed a beat");
+    taken = s_vol_tvalid && s_vol_tready === 1'b1;
+    if (taken) volume_fired = 1;
+
+    // a marked beat offered in a load ends it and waits
+    if (s_vol_tvalid && s_vol_tuser && !taken) begin
+      if (volume_id >= 0) pairs[volume_id].mark_wait_cycles++;
+      if (load_state == LOAD_MOVING || load_state == LOAD_FIXED) end_load(pair_before, FLAG_SHORT);
     end
-    if (owed && rst_core_n && core_cycle - pairs[pair_before].accept_cycle >= 8 && s_vol_tready !== 1'b1) begin
-      fail($sformatf("s_vol_tready is 0 at beat %0d of a pair in its load", volume_taken));
-    end
-    if (s_vol_tvalid && s_vol_tready === 1'b1) begin
-      volume_fired = 1;
-      if (!owed) return;
-      if (volume_id != pair_before) begin
-        fail("a volume beat was taken for a pair whose descriptor was not accepted");
-        return;
+    if (!taken) return;
+
+    case (load_state)
+      LOAD_WAIT: begin
+        if (s_vol_tuser) begin
+          if (volume_id != pair_before) fail("the marked beat of another pair was taken for the accepted descriptor");
+          pairs[pair_before].first_beat_cycle = core_cycle;
+          count_beat(1);
+          volume_taken = 1;
+          load_state = LOAD_MOVING;
+          load_count = 1;
+          if (s_vol_tlast) end_load(pair_before, FLAG_SHORT);
+        end else begin
+          count_beat(0);
+        end
       end
-      if (volume_taken == 0) pairs[pair_before].first_beat_cycle = core_cycle;
-      volume_taken++;
-    end
+      LOAD_MOVING: begin
+        if (volume_id != pair_before) fail("a beat of another pair was loaded into the pair in progress");
+        count_beat(1);
+        volume_taken++;
+        load_count++;
+        if (s_vol_tlast && load_count == MOVING_BEATS) begin
+          load_state = LOAD_FIXED;
+          load_count = 0;
+        end else if (s_vol_tlast) begin
+          end_load(pair_before, FLAG_SHORT);
+        end else if (load_count == MOVING_BEATS) begin
+          end_load(pair_before, FLAG_LONG);
+        end
+      end
+      LOAD_FIXED: begin
+        if (volume_id != pair_before) fail("a beat of another pair was loaded into the pair in progress");
+        count_beat(1);
+        volume_taken++;
+        load_count++;
+        if (s_vol_tlast) begin
+          end_load(pair_before, load_count == FIXED_BEATS ? 8'h00 : FLAG_SHORT);
+        end else if (load_count == FIXED_BEATS) begin
+          end_load(pair_before, FLAG_LONG);
+        end
+      end
+      default: count_beat(0);
+    endcase
   endfunction
 
   function automatic void check_blend(int pair_before);
@@ -533,6 +666,7 @@ module vsr_tb;
       fail("more than 560 blended beats in a pair");
       return;
     end
+    blend_seen[blend_count] = m_blend_tdata;
     if (m_blend_tdata !== blend_expected[blend_count]) begin
       fail($sformatf("%s blended beat %0d is %h, expected %h", case_name(pairs[pair_before].case_id),
                      blend_count, m_blend_tdata, blend_expected[blend_count]));
@@ -544,26 +678,38 @@ module vsr_tb;
     blend_count++;
   endfunction
 
-  function automatic void check_record(int pair_before, int volume_before, int blend_before);
+  // the first record word follows the last blended beat at E + 3, or the end
+  // of an error pair's load at E + 4, so it is sampled at E + 4 or E + 5
+  function automatic void check_record(int pair_before, int blend_before);
     logic [64:0] value = {m_res_last, m_res_data};
     logic [63:0] expected;
-    int total;
+    longint due = -1;
     if (record_held && (m_res_valid !== 1'b1 || value !== record_held_value)) begin
       fail("m_res_valid fell or the record word changed while m_res_ready was 0");
     end
     record_held = m_res_valid === 1'b1 && !m_res_ready;
     record_held_value = value;
+    if (pair_before >= 0 && record_count == 0) begin
+      if (pairs[pair_before].error_flags != 0 && pairs[pair_before].load_over) due = pairs[pair_before].load_end_cycle + 5;
+      if (pairs[pair_before].error_flags == 0 && blend_before == BLEND_BEATS) due = pairs[pair_before].last_blend_cycle + 4;
+      if (core_cycle == due && m_res_valid !== 1'b1) begin
+        fail($sformatf("first record word not offered in time after the %s",
+                       pairs[pair_before].error_flags != 0 ? "end of the load" : "last blended beat"));
+      end
+    end
     if (m_res_valid !== 1'b1) return;
     if (pair_before < 0) begin
       fail("m_res_valid is 1 with no pair in progress");
       return;
     end
-    total = pairs[pair_before].moving_beats + pairs[pair_before].fixed_beats;
     if (pairs[pair_before].error_flags == 0 && blend_before < BLEND_BEATS) begin
       fail($sformatf("record word offered after %0d of 560 blended beats", blend_before));
     end
-    if (pairs[pair_before].error_flags != 0 && volume_before < total) begin
-      fail($sformatf("record word of an error pair offered after %0d of %0d volume beats", volume_before, total));
+    if (pairs[pair_before].error_flags != 0 && !pairs[pair_before].load_over) begin
+      fail("record word of an error pair offered before its load is over");
+    end
+    if (record_count == 0 && (due < 0 || core_cycle < due)) begin
+      fail($sformatf("first record word offered early, %0d cycles before it is due", due - core_cycle));
     end
     if (!m_res_ready) return;
     expected = pairs[pair_before].record[record_count];
@@ -574,7 +720,10 @@ module vsr_tb;
     if (m_res_last !== (record_count == RECORD_WORDS - 1)) begin
       fail($sformatf("m_res_last is %b on record word %0d", m_res_last, record_count));
     end
-    if (record_count == 0) pairs[pair_before].iterations = int'(m_res_data[35:32]);
+    if (record_count == 0) begin
+      pairs[pair_before].iterations = int'(m_res_data[35:32]);
+      pairs[pair_before].record_seen = m_res_data;
+    end
     record_count++;
     if (record_count == RECORD_WORDS) complete_pair(pair_before);
   endfunction
@@ -593,7 +742,6 @@ module vsr_tb;
 
   always @(posedge clk_core) begin
     int pair_before;
-    int volume_before;
     int blend_before;
     bit entering;
     core_cycle++;
@@ -609,7 +757,6 @@ module vsr_tb;
     entering = !rst_core_n && core_low_edges == 4 && !core_in_reset;
 
     pair_before = current;
-    volume_before = volume_taken;
     blend_before = blend_count;
     if (core_acted) begin
       check_core_known();
@@ -618,7 +765,7 @@ module vsr_tb;
       end else begin
         check_volume(pair_before);
         check_blend(pair_before);
-        check_record(pair_before, volume_before, blend_before);
+        check_record(pair_before, blend_before);
         check_descriptor(pair_before);
       end
     end
@@ -632,17 +779,23 @@ module vsr_tb;
 
   // core domain sources and sinks
 
+  // the source sends every beat of a pair, also after a framing error or a
+  // core reset, but withdraws a dropped pair whose marked beat was not taken
+  function automatic bit volume_held(int id);
+    int other = pairs[id].hold_for;
+    return other >= 0 && (pairs[other].state == PAIR_QUEUED || pairs[other].state == PAIR_ACCEPTED);
+  endfunction
+
   function automatic void drive_volume();
-    int total;
-    logic [128:0] beat;
+    logic [129:0] beat;
     if (volume_fired) begin
       volume_fired = 0;
       s_vol_tvalid = 0;
       if (volume_id >= 0) volume_index++;
     end
     if (volume_id >= 0) begin
-      total = pairs[volume_id].moving_beats + pairs[volume_id].fixed_beats;
-      if (volume_index >= total || pairs[volume_id].state == PAIR_DROPPED || pairs[volume_id].state == PAIR_DONE) begin
+      if (volume_index >= stream_beats(volume_id) ||
+          (pairs[volume_id].state == PAIR_DROPPED && pairs[volume_id].first_beat_cycle < 0)) begin
         volume_id = -1;
         s_vol_tvalid = 0;
       end
@@ -651,7 +804,7 @@ module vsr_tb;
       s_vol_tvalid = 0;
       return;
     end
-    while (volume_id < 0 && volume_queue.size() > 0) begin
+    while (volume_id < 0 && volume_queue.size() > 0 && !volume_held(volume_queue[0])) begin
       volume_id = volume_queue.pop_front();
       volume_index = 0;
       if (pairs[volume_id].state == PAIR_DROPPED) volume_id = -1;
@@ -673,6 +826,7 @@ module vsr_tb;
     end
     beat = pair_beat(volume_id, volume_index);
     s_vol_tvalid = 1;
+    s_vol_tuser = beat[129];
     s_vol_tlast = beat[128];
     s_vol_tdata = beat[127:0];
   endfunction
@@ -1003,10 +1157,10 @@ module vsr_tb;
 
   // resets
 
-  task automatic reset_pulse(bit core, bit registers);
+  task automatic reset_pulse(bit core, bit registers, realtime length = RESET_LENGTH);
     if (core) rst_core_n = 0;
     if (registers) rst_reg_n = 0;
-    #(RESET_LENGTH);
+    #(length);
     if (core) rst_core_n = 1;
     if (registers) rst_reg_n = 1;
   endtask
@@ -1080,6 +1234,17 @@ module vsr_tb;
     end
   endtask
 
+  task automatic wait_done_load(int id);
+    longint start = core_cycle;
+    while (!pairs[id].load_over) begin
+      @(posedge clk_core);
+      if (core_cycle - start > pair_limit()) begin
+        fail($sformatf("the load of pair %0d did not end", id));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_done(int id);
     longint start = core_cycle;
     while (pairs[id].state == PAIR_QUEUED || pairs[id].state == PAIR_ACCEPTED) begin
@@ -1116,6 +1281,44 @@ module vsr_tb;
     reg_check(ADDR_LAST);
     reg_check(ADDR_LAST_FLAGS);
   endtask
+
+  // expectations typed from the documents
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, the documents give %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_outcome(int id, logic [7:0] flags, int loaded, int discarded);
+    logic [63:0] word = pairs[id].record_seen;
+    if (pairs[id].state != PAIR_DONE) begin
+      fail($sformatf("pair %0d has no record", id));
+      return;
+    end
+    if (word[31:24] !== flags) fail($sformatf("pair %0d: record flags %h, expected %h", id, word[31:24], flags));
+    if (flags[2:0] != 3'b000 && word[51:32] !== 20'h0) fail($sformatf("pair %0d: error record with iterations or shift, word 0 %h", id, word));
+    if (pairs[id].loaded_beats != loaded) fail($sformatf("pair %0d: %0d beats loaded, expected %0d", id, pairs[id].loaded_beats, loaded));
+    if (pairs[id].discarded_beats != discarded) begin
+      fail($sformatf("pair %0d: %0d beats discarded, expected %0d", id, pairs[id].discarded_beats, discarded));
+    end
+  endtask
+
+  task automatic expect_clean(int id);
+    int case_id = pairs[id].case_id;
+    expect_outcome(id, case_config[case_id][3][7:0], PAIR_BEATS, pairs[id].lead_beats);
+    if (pairs[id].iterations != int'(case_config[case_id][2])) begin
+      fail($sformatf("pair %0d: %0d iterations, expected %0d", id, pairs[id].iterations, case_config[case_id][2]));
+    end
+  endtask
+
+  function automatic void expect_voxel(int x, int y, int z, int expected);
+    int index = (z * 40 + y - 4) * 56 + x - 4;
+    int value = int'(blend_seen[index / 16][8 * (index % 16) +: 8]);
+    if (value != expected) fail($sformatf("blended voxel (%0d, %0d, %0d) is %0d, expected %0d", x, y, z, value, expected));
+  endfunction
 
   task automatic run_pair(int id);
     send_pair(id);
@@ -1655,6 +1858,231 @@ module vsr_tb;
     check_status_all();
   endtask
 
+  task automatic set_case_ramps();
+    set_ramp(case_seam(CASE_CONV_FAST), case_ramp(CASE_CONV_FAST));
+    set_ramp(case_seam(CASE_FLAT), case_ramp(CASE_FLAT));
+    set_ramp(case_seam(CASE_NEGATIVE), case_ramp(CASE_NEGATIVE));
+  endtask
+
+  task automatic test_framing();
+    int first;
+    int second;
+    int third;
+    set_enable(1);
+    set_case_ramps();
+
+    // lost s_vol_tlast on a fixed slab, two pairs back to back behind it
+    first = new_pair(CASE_NEGATIVE);
+    pairs[first].fixed_last = 0;
+    second = new_pair(CASE_CONV_FAST);
+    third = new_pair(CASE_FLAT);
+    send_pair(first);
+    send_pair(second);
+    send_pair(third);
+    wait_finished();
+    expect_outcome(first, FLAG_LONG, PAIR_BEATS, 0);
+    expect_clean(second);
+    expect_clean(third);
+    if (pairs[second].mark_wait_cycles == 0) fail("the marked beat after a long fixed slab did not wait for its descriptor");
+
+    // the same, with the next pair held back until the record
+    first = new_pair(CASE_NEGATIVE);
+    pairs[first].fixed_last = 0;
+    second = new_pair(CASE_FLAT);
+    pairs[second].hold_for = first;
+    send_pair(first);
+    send_pair(second);
+    wait_finished();
+    expect_outcome(first, FLAG_LONG, PAIR_BEATS, 0);
+    expect_clean(second);
+
+    // lost s_vol_tlast on a moving slab of exactly 2,304 beats
+    first = new_pair(CASE_NEGATIVE);
+    pairs[first].moving_last = 0;
+    second = new_pair(CASE_CONV_FAST);
+    send_pair(first);
+    send_pair(second);
+    wait_finished();
+    expect_outcome(first, FLAG_LONG, MOVING_BEATS, FIXED_BEATS);
+    expect_clean(second);
+
+    first = new_pair(CASE_NEGATIVE);
+    pairs[first].moving_last = 0;
+    second = new_pair(CASE_FLAT);
+    pairs[second].hold_for = first;
+    send_pair(first);
+    send_pair(second);
+    wait_finished();
+    expect_outcome(first, FLAG_LONG, MOVING_BEATS, FIXED_BEATS);
+    expect_clean(second);
+
+    // marked beat inside the moving slab, then inside the fixed slab
+    first = new_pair(CASE_NEGATIVE, -1, 1500, 0);
+    pairs[first].moving_last = 0;
+    second = new_pair(CASE_CONV_FAST);
+    send_pair(first);
+    send_pair(second);
+    wait_finished();
+    expect_outcome(first, FLAG_SHORT, 1500, 0);
+    expect_clean(second);
+    if (pairs[second].mark_wait_cycles == 0) fail("the marked beat that cut a moving slab short was taken at once");
+
+    first = new_pair(CASE_NEGATIVE, -1, MOVING_BEATS, 500);
+    pairs[first].fixed_last = 0;
+    second = new_pair(CASE_FLAT);
+    send_pair(first);
+    send_pair(second);
+    wait_finished();
+    expect_outcome(first, FLAG_SHORT, MOVING_BEATS + 500, 0);
+    expect_clean(second);
+    if (pairs[second].mark_wait_cycles == 0) fail("the marked beat that cut a fixed slab short was taken at once");
+
+    // a marked beat with s_vol_tlast is a short pair of one beat
+    first = new_pair(CASE_NEGATIVE, -1, 1, 0);
+    second = new_pair(CASE_FLAT);
+    send_pair(first);
+    send_pair(second);
+    wait_finished();
+    expect_outcome(first, FLAG_SHORT, 1, 0);
+    expect_clean(second);
+
+    // unmarked beats and a marked beat ahead of the descriptor
+    first = new_pair(CASE_FLAT);
+    pairs[first].lead_beats = 37;
+    send_volume_only(first);
+    wait_core_cycles(300);
+    if (pairs[first].discarded_beats != 37) fail($sformatf("%0d of 37 unmarked beats taken between pairs", pairs[first].discarded_beats));
+    if (pairs[first].mark_wait_cycles < 200) fail("the marked beat was not held back before its descriptor");
+    send_descriptor_only(first);
+    wait_finished();
+    expect_clean(first);
+
+    // unmarked beats after the descriptor, before its marked beat
+    second = new_pair(CASE_CONV_FAST);
+    pairs[second].lead_beats = 23;
+    send_descriptor_only(second);
+    wait_accepted(second);
+    send_volume_only(second);
+    wait_finished();
+    expect_clean(second);
+
+    // ramp origin and rounding, typed from the blend rule
+    set_ramp(0, RAMP_X);
+    first = new_pair(CASE_RAMP_X);
+    run_pair(first);
+    expect_clean(first);
+    expect_voxel(4, 4, 0, 107);
+    expect_voxel(5, 4, 0, 109);
+    expect_voxel(6, 4, 0, 111);
+    expect_voxel(7, 4, 0, 113);
+    expect_voxel(10, 4, 0, 118);
+    expect_voxel(20, 4, 0, 136);
+    expect_voxel(55, 4, 0, 199);
+    expect_voxel(56, 4, 0, 200);
+    expect_voxel(59, 4, 0, 200);
+    expect_voxel(4, 43, 3, 107);
+    expect_voxel(56, 17, 2, 200);
+    check_status_all();
+  endtask
+
+  task automatic test_recovery();
+    int first;
+    int second;
+    int third;
+    set_enable(1);
+    set_case_ramps();
+
+    // register reset alone after a framing error
+    first = new_pair(CASE_NEGATIVE);
+    pairs[first].fixed_last = 0;
+    run_pair(first);
+    second = new_pair(CASE_NEGATIVE, 3);
+    run_pair(second);
+    third = new_pair(CASE_FLAT);
+    run_pair(third);
+    settle_copies();
+    expect_register(ADDR_STATUS, 32'h0000_0502);
+    expect_register(ADDR_PAIRS, 32'd3);
+    @(negedge clk_core);
+    reset_pulse(0, 1);
+    wait_ready();
+    expect_register(ADDR_STATUS, 32'h0000_0002);
+    expect_register(ADDR_PAIRS, 32'd0);
+    expect_register(ADDR_LAST, 32'd0);
+    expect_register(ADDR_LAST_FLAGS, 32'd0);
+    expect_register(ADDR_CTRL, 32'd0);
+    set_enable(1);
+    first = new_pair(CASE_NEGATIVE);
+    run_pair(first);
+    settle_copies();
+    expect_register(ADDR_PAIRS, 32'd1);
+    expect_register(ADDR_LAST, {16'h0001, pairs[first].tag});
+    expect_register(ADDR_LAST_FLAGS, {22'h0, pairs[first].seam, 8'h08});
+    expect_register(ADDR_STATUS, 32'h0000_0002);
+
+    // a record taken while the register domain is in reset is not counted
+    first = new_pair(CASE_NEGATIVE, 3);
+    record_sink_hold = 1;
+    send_pair(first);
+    wait_done_load(first);
+    wait_core_cycles(20);
+    fork
+      reset_pulse(0, 1, 20 * REG_PERIOD);
+      begin
+        wait_reg_in_reset();
+        repeat (3) @(posedge reg_clock);
+        record_sink_hold = 0;
+        wait_done(first);
+        if (!reg_in_reset || rst_reg_n) fail("testbench order: the record was not taken inside the register reset");
+      end
+    join
+    wait_ready();
+    expect_register(ADDR_PAIRS, 32'd0);
+    expect_register(ADDR_LAST, 32'd0);
+    expect_register(ADDR_LAST_FLAGS, 32'd0);
+    expect_register(ADDR_STATUS, 32'h0000_0002);
+    set_enable(1);
+    first = new_pair(CASE_FLAT);
+    run_pair(first);
+    settle_copies();
+    expect_register(ADDR_PAIRS, 32'd1);
+    expect_register(ADDR_STATUS, 32'h0000_0002);
+
+    // core reset alone between pairs
+    @(negedge clk_core);
+    reset_pulse(1, 0);
+    wait_ready();
+    settle_copies();
+    expect_register(ADDR_PAIRS, 32'd0);
+    expect_register(ADDR_LAST, 32'd0);
+    first = new_pair(CASE_NEGATIVE);
+    run_pair(first);
+    settle_copies();
+    expect_register(ADDR_PAIRS, 32'd1);
+
+    // core reset after 300 fixed beats, with the source going on
+    first = new_pair(CASE_CONV_FAST);
+    second = new_pair(CASE_NEGATIVE);
+    third = new_pair(CASE_FLAT);
+    send_pair(first);
+    send_pair(second);
+    send_pair(third);
+    wait_volume(first, MOVING_BEATS + 300);
+    @(negedge clk_core);
+    reset_pulse(1, 0);
+    wait_finished();
+    if (pairs[first].state != PAIR_DROPPED) fail("the pair in the core reset was not dropped");
+    if (pairs[first].loaded_beats + pairs[first].discarded_beats != PAIR_BEATS) begin
+      fail($sformatf("%0d of the dropped pair's beats were taken", pairs[first].loaded_beats + pairs[first].discarded_beats));
+    end
+    if (pairs[first].discarded_beats == 0) fail("no beat of the dropped pair was discarded");
+    expect_clean(second);
+    expect_clean(third);
+    settle_copies();
+    expect_register(ADDR_PAIRS, 32'd2);
+    check_status_all();
+  endtask
+
   function automatic bit [CASES-1:0] test_cases(string name);
     bit [CASES-1:0] needed = '0;
     case (name)
@@ -1677,6 +2105,12 @@ module vsr_tb;
       end
       "reset_sweep": needed[CASE_NEGATIVE] = 1;
       "errors": needed = '1;
+      "framing", "recovery": begin
+        needed[CASE_CONV_FAST] = 1;
+        needed[CASE_NEGATIVE] = 1;
+        needed[CASE_FLAT] = 1;
+        needed[CASE_RAMP_X] = 1;
+      end
       default: ;
     endcase
     return needed;
@@ -1710,6 +2144,7 @@ module vsr_tb;
     s_vol_tdata = '0;
     s_vol_tvalid = 0;
     s_vol_tlast = 0;
+    s_vol_tuser = 0;
     s_desc_data = '0;
     s_desc_valid = 0;
     m_blend_tready = 0;
@@ -1731,6 +2166,9 @@ module vsr_tb;
     core_in_reset = 0;
     core_acted = 0;
     current = -1;
+    load_state = LOAD_IDLE;
+    load_count = 0;
+    load_window = 0;
     volume_taken = 0;
     blend_count = 0;
     record_count = 0;
@@ -1826,6 +2264,8 @@ module vsr_tb;
       "reg_reset": test_reg_reset();
       "reset_sweep": test_reset_sweep();
       "errors": test_errors();
+      "framing": test_framing();
+      "recovery": test_recovery();
       default: fail({"unknown test ", test_name});
     endcase
 
