@@ -79,9 +79,9 @@ nine.
        later pair is one beat off, or the block waits for a beat that the
        source holds back for the next descriptor.
      - medium
-     - ``s_vol_tlast`` closes each slab. A short slab ends the pair as a
-       framing error without search or blend, and a long slab is discarded
-       up to its ``s_vol_tlast``.
+     - ``s_vol_tlast`` closes each slab, and a short or long slab ends the
+       pair as a framing error without search or blend. The second review
+       (R1) added a mark on each pair's first beat.
      - ``test=errors`` (short and long slabs, each followed by a good pair)
        and ``test=stalls`` with seeds 1 to 3 (a short moving slab among
        stalled pairs)
@@ -121,6 +121,92 @@ Later changes to the architecture are reviewed in the same way, and their
 findings are added to this table.
 
 
+Second review
+-------------
+
+A second review worked further cases through the plan and the requirements.
+Each case below held for the plan. Each has a directed test or timing check
+that was run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Nothing in the stream marks where a pair starts. Pair 1's fixed slab
+       loses its ``s_vol_tlast``, so the loader discards beats up to the next
+       ``s_vol_tlast``, which closes pair 2's moving slab. Pair 2 then takes
+       its own fixed slab as its moving slab and pair 3's moving slab as its
+       fixed slab, and so on for every later pair. A core reset after 300
+       fixed beats has the same effect, because the remaining 468 beats are
+       taken as the next moving slab.
+     - high
+     - ``s_vol_tuser`` marks each pair's first beat. Any framing error,
+       including a marked beat inside a pair, ends the pair at once. Between
+       pairs the loader takes and discards unmarked beats and holds a marked
+       one back until a descriptor is accepted. A lost mark still puts later
+       descriptors out of step, as the specification states (section Errors
+       and special data).
+     - ``test=framing``: a fixed slab of 768 beats without ``s_vol_tlast``
+       and a moving slab of 2,304 without it, each followed by good pairs
+       sent back to back and, again, held back until the record; marked
+       beats inside a moving and a fixed slab; unmarked beats between pairs.
+       ``test=recovery``: a core reset after 300 fixed beats with the source
+       carrying on, then two good pairs. The framing tests of the reference
+       model
+   * - R2
+     - The port budgets do not say whether they count from the clock pin. If
+       they do, blended data must leave by 714 − 21 − 355 = 338 ps after the
+       edge at the pin, which a tree built to its own targets of 380 ps
+       insertion and 60 ps skew cannot meet, however fast the logic.
+     - medium
+     - None in the design. The budgets count from the mean arrival of the
+       port's clock at the block's registers, as sign-off times them, and
+       sign-off holds the registers on port paths within 5% of the period of
+       that mean. The interface (section Ports) states that the chip's clock
+       tree must reach the neighbouring registers at that arrival.
+     - Sign-off timing and port skew in ``func`` in the first sign-off run:
+       the east outputs met at every corner, with the port registers within
+       22.5 ps of the mean at SS. ``scripts/pin_reference.tcl`` on the same
+       run: counted from the pin, ``m_res_last`` misses by 224 ps at SS.
+   * - R3
+     - A reset of one domain alone leaves the status registers undefined. If
+       the core sends status only when it changes, software reads 0 pairs
+       after a register reset and 58 after the next pair, and a record taken
+       during the reset never reaches the registers.
+     - medium
+     - None in the design. The core sends its status word again as soon as
+       the previous one has arrived, so the register file follows it within
+       one handshake after either reset. Either reset clears the pair count,
+       the last record and the error counters on both sides, so ``PAIRS``
+       counts since the later reset. The interface gives the reads during and
+       after each reset, and a record taken while the register domain is in
+       reset is not counted.
+     - ``test=recovery``: a register reset alone after a framing error, a
+       seam error and a good pair (all registers read their reset values,
+       then ``PAIRS`` = 1 with that pair in ``LAST``), a record taken inside
+       a register reset (not counted), and a core reset alone (``PAIRS`` 0,
+       then 1)
+   * - R4
+     - The origin and rounding of the weight ramp are open. With a ramp on x
+       of start 0 and step 74/16, the first blended voxel (x = 4) has w = 0
+       if the ramp starts there, or 18.5 if it starts at the slab's x = 0,
+       which may round either way. f = 200 and m = 100 then blend to 100 or
+       107.
+     - low
+     - None in the design. The specification (section Blend) counts the ramp
+       from the slab's coordinate 0 and rounds w down after the clamp, so
+       the case gives w = 18 and 107.
+     - ``test=framing``: fixed slab 200, moving slab 100 and that ramp give
+       107 at x = 4, 200 from x = 56 where the clamp binds, and ten more
+       voxels typed from the formula
+
+
 Findings of the project
 -----------------------
 
@@ -143,10 +229,10 @@ written.
        source holds further beats back until the next descriptor, the block
        waits forever, because no descriptor is accepted before the pair ends.
      - medium
-     - None. Framing by ``s_vol_tlast`` cannot tell a lost ``s_vol_tlast``
-       from a long slab, and the block has no timeout. The specification
-       states the case (section Errors and special data).
-     - ``test=errors``, long-slab cases with a source that keeps sending
+     - Fixed with R1. A long slab now ends the pair at its last counted beat,
+       and the fixed slab that follows carries no mark, so it is discarded
+       while the record is sent.
+     - See R1
    * - P2
      - The cell estimate counts 3,000 hold buffers at the macro inputs. About
        five buffers on each of the 138 inputs of twelve macros are about
