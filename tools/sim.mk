@@ -31,7 +31,7 @@ xcheck:
 	exit $$status
 
 # scan shift through every chain
-SCAN_NETLIST ?= $(ROUTE_NETLIST)
+SCAN_NETLIST ?= $(ECO_NETLIST)
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.tsv
 SCAN_DIR ?= build/scan_sim
 SCAN_THREADS ?= 2
