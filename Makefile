@@ -51,20 +51,23 @@ PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
 ROUTE_NETLIST := $(BUILD)/route/$(TOP).v
-LAST_NETLIST := $(ROUTE_NETLIST)
+ECO_DB := $(BUILD)/eco/$(TOP).odb
+ECO_NETLIST := $(BUILD)/eco/$(TOP).v
+LAST_NETLIST := $(ECO_NETLIST)
 
 include tools/flow.mk
 include tools/sim.mk
 -include mk/signoff.mk
 include mk/views.mk
 
-.PHONY: synth floorplan place cts route picture readme-picture ir-sources equivalence ci clean FORCE
+.PHONY: synth floorplan place cts route eco picture readme-picture ir-sources equivalence ci clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) $(PLACE_PICTURE)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 picture: $(PLACE_PICTURE)
 
 # A stage runs again when the content of its inputs or settings changes: each
@@ -119,6 +122,18 @@ $(ROUTE_NETLIST): $(ROUTE_DB)
 $(ROUTE_DB): $(BUILD)/route/inputs.md5
 	STAGE_DIR=$(@D) INPUT_DB=$(CTS_DB) FAST_LIBS="$(FAST_LIBS)" $(RUN_PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+# The ECO on the routed database times both modes of sign-off at both
+# corners. The fast libraries reach its scenes under another name, so that
+# setup.tcl leaves the flow's two corners out.
+$(BUILD)/eco/inputs.md5: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_SETTINGS) flow/setup.tcl flow/eco.tcl,$(SLOW_LIBS) $(FAST_LIBS) $(PNR_DONT_USE))
+
+$(ECO_NETLIST): $(ECO_DB)
+
+$(ECO_DB): $(BUILD)/eco/inputs.md5
+	STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) MODE_SDCS="func $(FUNC_SDC) shift $(SHIFT_SDC)" FAST_SCENE_LIBS="$(FAST_LIBS)" \
+	  $(RUN_PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
 # The IR feed points must lie on the M9 straps, so they are written again
 # whenever the grid moves.
 ir-sources: $(PLACE_DB)
@@ -129,12 +144,12 @@ equivalence: $(EQCHECK_REPORT)
 ci:
 	$(MAKE) bench
 	$(MAKE) xcheck
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) early
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan REQUIRE_CHAINS=1
 	$(MAKE) vt-mix
-	$(MAKE) vt-mix PLACED_DEF=$(BUILD)/route/$(TOP).def
+	$(MAKE) vt-mix PLACED_DEF=$(BUILD)/eco/$(TOP).def
 	$(MAKE) check-route
 	$(MAKE) check-clock
 	$(MAKE) scan-sim

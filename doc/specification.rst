@@ -980,7 +980,9 @@ edge M5 and M7.
 Layers
 ~~~~~~
 
-Signals are routed on M1 to M7. The supply grid has rails on M1 and M2 and
+Signals are routed on M2 to M7, and M1 carries only the router's access to
+cell pins. A router jog on M1 over a cell pin once left a V0 narrower than
+its M1 (rule V0.M1.AUX.3). The supply grid has rails on M1 and M2 and
 straps on M8 and M9 only, with via stacks down to the rails and to the M4
 supply pins of the macros.
 
@@ -1002,19 +1004,22 @@ Power grid and IR drop
      - 0.27 um
    * - M8
      - Straps over the cells, each on a rail of its own net
-     - 0.36 um
+     - 0.40 um
      - 1.62 um
    * - M8
      - Straps over the macros, following their supply pins
-     - 0.36 um
+     - 0.48 um
      - 2.304 um
    * - M9
      - Straps over the whole core
-     - 0.96 um
-     - 2.92 um
+     - 0.46 um
+     - 1.2 um
 
-The M9 straps stay under 1 um wide, where the spacing rule rises from 0.5 um
-to 1 um. The stacks from the rails to M9 use one cut and metal of the least
+Most of the drop is in M9 and then in M8. M9 straps under 0.5 um wide may
+stand 0.04 um apart, where wider ones need 0.5 um, so narrow straps at a
+0.14 um gap cover most of the layer. The M8 to M9 via arrays keep to three
+by three cuts, so that their middle cut is the one of the stack beneath and
+no two cuts crowd each other (V8 spacing). The stacks from the rails to M9 use one cut and metal of the least
 width on M3 to M7, so that they block little routing under each strap. Each
 M8 strap lies three rows from the strap of the other net and is narrow enough
 to clear that net's stacks one row away. Over the macros the M8 straps follow
@@ -1028,10 +1033,14 @@ The static drop must stay within 3% on each rail, which is 18.9 mV at 0.63 V.
 The drop of the chip grid down to those points adds to it and is budgeted at
 chip level.
 
-The flow's own estimate on the placed design gives a worst drop of 5.2%
-(about 33 mV) and an average of 1.5%. This is an estimate of the flow and not
-a sign-off figure, but its worst case is over the 3% limit, and the drop is
-not yet within the specification.
+Sign-off adds the 2 mW of each macro to the power that the macro's Liberty
+view gives, about 3.9 mW a bank on the workload, nearly all of it on the
+clock pin, so that each bank draws 5.9 mW in its drop analysis. On the grid
+above, sign-off then reads 3.20% on VDD and 3.88% on VSS, worst at the M4
+pins of ``u_mbank_10`` and ``u_mbank_00`` (run record Closure of the first
+sign-off misses). With 2 mW a bank, the flow's own analysis of the same grid
+reads 1.50% and 1.71%. The drop is therefore not within the limit as sign-off
+reads it, and is listed as open.
 
 
 Clock tree
@@ -1123,6 +1132,9 @@ same wire, and because each port must be timed against a stated figure.
 In ``shift`` the other timed ports also have 30% of the period, 3.0 ns.
 Inputs are driven by ``BUFx4_ASAP7_75t_R``, and outputs drive 5 fF, which
 stands for about 25 um of wire to the neighbouring block and its input buffer.
+Each switching input drives a single buffer inside the block, placed after
+the scan chains are stitched, so that no port meets logic or a scan input
+directly.
 The reset pins are asynchronous.
 
 Crossings
@@ -1147,6 +1159,26 @@ estimates, because they rest on the typical-only view. The macro inputs need
 50 ps of hold, which hold buffers in the channels provide.
 
 
+Closing ECO
+-----------
+
+The last timing misses are repaired by an ECO stage on the routed database,
+before the Vt recovery. It times both modes at both corners with sign-off's
+own constraints on extracted wires. It repairs setup with a margin of 3 ps
+and then hold with a margin of 10 ps, and SLVT cells stay barred. An end
+that is still short of hold gets a buffer of its own, unless its setup slack
+is below 40 ps in any scene. Only the nets of added, resized or moved cells
+are routed again. The repair is needed mainly for hold in ``shift``, where
+the register domain is clocked through ``vsr_clock_mux`` and the links from
+``scan_in`` into register-domain chain heads are about 60 ps shorter than
+their clock.
+
+In the flow's own constraints, the paths from ``scan_en`` to ``clk_reg``
+registers have no setup check. ``scan_en`` switches only in ``shift``, where
+the register domain runs on ``clk_core``, so that setup exists in neither
+mode of sign-off. These paths are timed by sign-off in ``shift``.
+
+
 Vt mix
 ------
 
@@ -1167,9 +1199,13 @@ the closed design.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 36f8022, the last change to ``rtl/``. After
-freeze an RTL change needs a reason from a report, a review or a failing
-test, named in its commit and in the run records.
+The RTL was frozen at commit 36f8022. After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit and in
+the run records. One change followed, at commit 27a8738: the pair mark on
+``s_vol_tuser`` and the end of a pair at its first framing error, for case R1
+of the second review (LUZERN-VSR design review, section Second review). It
+was checked by the eleven testbench runs, coverage and mutants before it
+landed.
 
 At freeze the following had been run on that RTL:
 

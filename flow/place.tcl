@@ -14,6 +14,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   $blockage setMaxDensity 0
 }
 
+# port buffers
+# Every switching input drives one buffer, so that no port meets logic or a
+# scan input directly. This comes after stitching, which joins scan_in to its
+# chain head.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
 estimate_parasitics -placement
 repair_design
 

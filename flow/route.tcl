@@ -57,31 +57,6 @@ report_checks -path_delay max -scene slow -group_path_count 20 -format full_cloc
 report_checks -path_delay min -scene fast -group_path_count 20 -format full_clock_expanded -digits 1 > $stage_dir/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 
-# figures for the check of the routed design
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-set markers 0
-if {[file exists $stage_dir/drc.rpt]} {
-  set drc [open $stage_dir/drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $drc
-}
-set checks [open $stage_dir/route_checks.rpt w]
-puts $checks "unrouted_nets $unrouted"
-puts $checks "router_violations $markers"
-puts $checks [format "setup_slack_ps %.1f" [worst_slack -max -scene slow]]
-puts $checks [format "hold_slack_ps %.1f" [worst_slack -min -scene fast]]
-close $checks
+report_route_checks slow fast
 
 run_hook route

@@ -15,11 +15,12 @@ set CLOCK_PIN_X 5.0
 set RESET_PIN_X 9.0
 
 # power grid
-set M9_STRAP_WIDTH 0.96
-set M9_STRAP_PITCH 2.92
-set M8_STRAP_WIDTH 0.36
+set M9_STRAP_WIDTH 0.46
+set M9_STRAP_PITCH 1.2
+set M8_STRAP_WIDTH 0.40
 set M8_STRAP_PITCH 1.62
 set M8_STRAP_OFFSET 0.81
+set SRAM_M8_STRAP_WIDTH 0.48
 set SRAM_M8_STRAP_PITCH 2.304
 set STRAP_CUT_PITCH 0.114
 set STACK_CUTS 1
@@ -39,8 +40,18 @@ set CLOCK_SRAM_CANDIDATES 60
 set HOLD_MARGIN 20
 
 # routing
-set MIN_ROUTING_LAYER M1
+# M1 carries pin access only, as in the platform's own setup. A router jog on
+# M1 over a cell pin left a V0 narrower than its M1 (V0.M1.AUX.3).
+set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+
+# ECO
+# The ECO repairs on extracted wires, which read within a few ps of
+# sign-off, so it keeps half the hold margin of the flow's repairs.
+set ECO_SETUP_MARGIN 3
+set ECO_HOLD_MARGIN 10
+set ECO_HOLD_CELL BUFx2_ASAP7_75t_R
+set ECO_SETUP_GUARD 40
 
 # fill
 set FILL_CELLS {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

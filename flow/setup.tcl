@@ -170,3 +170,34 @@ proc report_clock_arrivals {clock corner file} {
   puts $line
   close $report
 }
+
+# figures for the check of the routed design, worst over the given scenes
+proc report_route_checks {setup_scenes hold_scenes} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set markers 0
+  if {[file exists $::stage_dir/drc.rpt]} {
+    set drc [open $::stage_dir/drc.rpt]
+    foreach line [split [read $drc] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $drc
+  }
+  set setup [tcl::mathfunc::min {*}[lmap scene $setup_scenes {worst_slack -max -scene $scene}]]
+  set hold [tcl::mathfunc::min {*}[lmap scene $hold_scenes {worst_slack -min -scene $scene}]]
+  set checks [open $::stage_dir/route_checks.rpt w]
+  puts $checks "unrouted_nets $unrouted"
+  puts $checks "router_violations $markers"
+  puts $checks [format "setup_slack_ps %.1f" $setup]
+  puts $checks [format "hold_slack_ps %.1f" $hold]
+  close $checks
+}

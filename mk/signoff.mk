@@ -25,8 +25,9 @@ vt-mix: $(PLACE_DB)
 	  status=$$?; cat $(SIGNOFF_OUT)/vt_mix.log; exit $$status
 
 # Unrouted nets, router violations and negative slack fail unless signoff/pending lists them.
-check-route: $(ROUTE_DB)
-	python3 scripts/check_route.py $(BUILD)/route/route_checks.rpt signoff/pending
+# The ECO's report covers both modes at both corners.
+check-route: $(ECO_DB)
+	python3 scripts/check_route.py $(BUILD)/eco/route_checks.rpt signoff/pending
 
 # Insertion delay and skew of clk_core at the slow corner, over register and SRAM clock pins.
 check-clock: $(ROUTE_DB)
@@ -35,7 +36,7 @@ check-clock: $(ROUTE_DB)
 # The whole sign-off and the project's own scripts, each run even when an
 # earlier one fails, so that one pass lists every miss.
 .PHONY: signoff
-signoff: $(ROUTE_DB)
+signoff: $(ECO_DB)
 	$(MAKE) gds
 	@status=0; \
 	for target in xcheck scan-sim check-clock check-route vt-mix; do \

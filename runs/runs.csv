@@ -9,3 +9,10 @@ route_d,3d36753,route,-20.1,-1362.6,8.8,0,0,13481.4,91471,extracted; trunk rule 
 route_e,3d36753,route,-16.3,-3660.8,9.2,0,0,13306.7,,extracted; all clock nets above the leaves on M6-M7; 29 real registers missed (worst -12.8 ps); reverted; working tree had uncommitted flow files
 route_f,3d36753,route,-20.1,-1362.6,8.8,0,0,13481.4,91471,extracted slow setup and fast hold; CTS -81.8/-26955.2 (estimates); global route -65.6 before and -38.3 after repair; insertion 357.4 ps; register and SRAM spread 48.1 ps; SLVT 25.7/21.7/24.5% at place/cts/route; util 67.8%; scan chains 961-962; working tree had uncommitted flow files
 signoff_first,a3f5e25,signoff,2.6,0,-69.6,0,1,13481,91471,whole sign-off run: FAIL with 23 checks passing; setup func SS +2.6 ps; hold shift SS -69.6 ps on 3 scan links; IR 3.74% VDD 4.42% VSS; 1 DRC marker in 98 of 486 windows; 21 ports without buffer; power 109 mW
+close_a,78f8a47,route,-13.5,-890.4,19.4,0,0,13405.9,89645,every input buffered at placement; signals routed from M2; first power grid; all 31 failing registers are scan_en into clk_reg under the flow constraints; working tree had uncommitted flow files
+close_b,78f8a47,route,3.5,0.0,17.3,0,55124,13347.9,89155,M9 straps 0.46 um at 1.2 um and M8 0.40 um (0.48 over the banks); scan_en setup into clk_reg false in the flow constraints; 55124 V8 cut spacing markers where four-column M8-M9 arrays stood beside the rail stacks' cuts; working tree had uncommitted flow files
+close_c,78f8a47,route,3.5,0.0,17.3,0,0,13347.9,89155,M8-M9 arrays kept to three by three cuts; insertion 343.9 ps and spread 30.0 ps at slow; SLVT 23.4%; util 67.5%; working tree had uncommitted flow files
+close_c,78f8a47,eco,3.8,0.0,17.3,0,0,13361.9,89340,ECO on the routed database in func and shift at both corners with sign-off's constraints; setup func SS 3.8 ps; hold worst over four scenes 17.3 ps (shift SS -46.7 before); 185 hold buffers; sign-off --only runs on it: setup func SS +12.5 ps, hold shift SS +39.2 TT +25.1 FF +15.7 ps, port buffers pass, IR 3.20% VDD 3.88% VSS, no DRC marker beyond stock rules in 98 of 486 windows, routing and LVS pass; working tree had uncommitted flow files
+vt_recovery_a,78f8a47,vt_recovery,2.1,0,-72.0,,,13481.4,91471,Vt recovery on route_f with registers swapped too; sign-off slack SS setup and shift SS hold; RVT/LVT/SLVT 74.2/17.1/8.7%; leakage TT 1.667 mW (1.829 before); shift hold 2.4 ps worse by a moved port reference; working tree had uncommitted flow files
+vt_recovery_b,78f8a47,vt_recovery,2.1,0,-69.6,,,13481.4,91471,Vt recovery with cells on clock nets kept; sign-off func SS setup 2.1 ps and hold func FF 11.8 ps; shift hold as before; RVT/LVT/SLVT 73.7/17.0/9.3%; leakage TT 1.690 mW; 21044 cells changed; frozen and lvs pass; working tree had uncommitted flow files
+vt_recovery_c,78f8a47,vt_recovery,-0.15,-0.2,,,,13481.4,91471,restoring around paths under 5 ps took 546 cells back and the stage stopped on its own check (flow session func SS -0.15 ps against -0.06 before); not taken; working tree had uncommitted flow files

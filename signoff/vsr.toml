@@ -7,7 +7,7 @@ build = "build/vsr"
 
 [files]
 synth = "$build/synth/vsr_top.v"
-def = "$build/route/vsr_top.def"
+def = "$build/eco/vsr_top.def"
 gds = "$build/final/vsr_top.gds"
 
 [[mode]]
