@@ -59,6 +59,7 @@ include tools/flow.mk
 include tools/sim.mk
 -include mk/signoff.mk
 include mk/views.mk
+include mk/vt_recovery.mk
 
 .PHONY: synth floorplan place cts route eco picture readme-picture ir-sources equivalence ci clean FORCE
 

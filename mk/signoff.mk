@@ -34,7 +34,8 @@ check-clock: $(ROUTE_DB)
 	python3 scripts/check_clock.py $(BUILD)/route/clock_arrivals.tsv
 
 # The whole sign-off and the project's own scripts, each run even when an
-# earlier one fails, so that one pass lists every miss.
+# earlier one fails, so that one pass lists every miss. The Vt recovery level
+# follows the closed design's.
 .PHONY: signoff
 signoff: $(ECO_DB)
 	$(MAKE) gds
@@ -44,4 +45,7 @@ signoff: $(ECO_DB)
 	done; \
 	$(MAKE) check-floorplan REQUIRE_CHAINS=1 || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) vt-recovery || status=1; \
+	$(MAKE) vt-mix-recovery || status=1; \
+	$(SIGNOFF) run $(VT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vt_recovery || status=1; \
 	exit $$status

@@ -16,3 +16,4 @@ close_c,78f8a47,eco,3.8,0.0,17.3,0,0,13361.9,89340,ECO on the routed database in
 vt_recovery_a,78f8a47,vt_recovery,2.1,0,-72.0,,,13481.4,91471,Vt recovery on route_f with registers swapped too; sign-off slack SS setup and shift SS hold; RVT/LVT/SLVT 74.2/17.1/8.7%; leakage TT 1.667 mW (1.829 before); shift hold 2.4 ps worse by a moved port reference; working tree had uncommitted flow files
 vt_recovery_b,78f8a47,vt_recovery,2.1,0,-69.6,,,13481.4,91471,Vt recovery with cells on clock nets kept; sign-off func SS setup 2.1 ps and hold func FF 11.8 ps; shift hold as before; RVT/LVT/SLVT 73.7/17.0/9.3%; leakage TT 1.690 mW; 21044 cells changed; frozen and lvs pass; working tree had uncommitted flow files
 vt_recovery_c,78f8a47,vt_recovery,-0.15,-0.2,,,,13481.4,91471,restoring around paths under 5 ps took 546 cells back and the stage stopped on its own check (flow session func SS -0.15 ps against -0.06 before); not taken; working tree had uncommitted flow files
+vt_recovery_d,7fecf5e,vt_recovery,2.7,0,46.1,,,,89340,Vt recovery on the closing ECO database (close_c); sign-off func SS setup 2.7 ps (3.2 before) and every hold met; RVT/LVT/SLVT 74.9/16.7/8.4%; leakage TT 1.678 mW; 21229 cells changed; frozen slack power pass; working tree had uncommitted flow files

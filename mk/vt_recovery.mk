@@ -1,0 +1,48 @@
+# Vt recovery on the closed database, an ECO that changes only cell flavours
+
+VT_INPUT_DB ?= $(ECO_DB)
+VT_BUILD ?= build/$(DESIGN)_vt
+VT_DB := $(VT_BUILD)/$(TOP).odb
+VT_DEF := $(VT_BUILD)/$(TOP).def
+VT_NETLIST := $(VT_BUILD)/$(TOP).v
+VT_GDS := $(VT_BUILD)/$(TOP).gds
+VT_MIN_RVT := 35
+VT_SIGNOFF_CONFIG := signoff/$(DESIGN)_vt_recovery.toml
+
+TYPICAL_LIBS := $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib
+
+VT_SDCS = $(FUNC_SDC) $(SHIFT_SDC)
+
+# setup.tcl would set up its two flow corners from FAST_LIBS, so the fast
+# libraries reach the recovery's scenes under another name.
+VT_ENV = STAGE_DIR=$(VT_BUILD) INPUT_DB=$(VT_INPUT_DB) \
+  MODE_SDCS="func $(FUNC_SDC) shift $(SHIFT_SDC)" \
+  TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_SCENE_LIBS="$(FAST_LIBS)"
+
+.PHONY: vt-recovery vt-mix-recovery
+
+vt-recovery: $(VT_DB) $(VT_GDS)
+
+$(VT_BUILD)/inputs.md5: $(VT_INPUT_DB) FORCE
+	$(call stamp,$(VT_INPUT_DB) $(VT_SDCS) $(FLOW_SETTINGS) flow/setup.tcl flow/vt_recovery.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(PNR_DONT_USE))
+
+$(VT_DEF) $(VT_NETLIST): $(VT_DB)
+
+$(VT_DB): $(VT_BUILD)/inputs.md5
+	$(VT_ENV) $(RUN_PNR) flow/vt_recovery.tcl 2>&1 | tee $(VT_BUILD)/vt_recovery.log
+
+$(VT_GDS): $(VT_DEF) flow/gds.py
+	$(PYTHON) flow/gds.py --def $(VT_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) \
+	  --layer-map $(GDS_LAYER_MAP) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(TOP) --output $@ 2>&1 | tee $(VT_BUILD)/gds.log
+
+# The Vt mix after recovery, with the specification's least RVT share.
+vt-mix-recovery: $(VT_DB)
+	@mkdir -p $(SIGNOFF_OUT)
+	tclsh scripts/vt_mix.tcl -min-rvt $(VT_MIN_RVT) $(VT_DEF) > $(SIGNOFF_OUT)/vt_mix_recovery.log 2>&1; \
+	  status=$$?; cat $(SIGNOFF_OUT)/vt_mix_recovery.log; exit $$status
