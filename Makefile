@@ -61,7 +61,7 @@ include tools/sim.mk
 include mk/views.mk
 include mk/vt_recovery.mk
 
-.PHONY: synth floorplan place cts route eco picture readme-picture ir-sources equivalence ci clean FORCE
+.PHONY: synth floorplan place cts route eco picture readme-picture ir-sources equivalence model-test ci clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -142,7 +142,12 @@ ir-sources: $(PLACE_DB)
 
 equivalence: $(EQCHECK_REPORT)
 
+# reference model and its framing rules
+model-test:
+	python3 -m unittest discover -s model
+
 ci:
+	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) xcheck
 	$(MAKE) eco
@@ -154,7 +159,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-clock
 	$(MAKE) scan-sim
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
