@@ -1,9 +1,17 @@
 name,figure,value
+vsr,bench_lanes,2
+vsr,bench_pair_cycles,44013
+vsr,bench_pair_iterations,8
 vsr,cell_area_um2,13481.4
 vsr,core_area_um2,45003.9
 vsr,die_area_um2,46899.1
-vsr,hold_slack_ns,-0.069619
+vsr,excepted_endpoints,364
+vsr,exceptions,16
+vsr,hold_slack_ns,0.012585
+vsr,max_delays_ns,3.714
+vsr,pair_cycle_margin,659
 vsr,period_ns,0.714
 vsr,power_mw,108.949
-vsr,setup_slack_ns,0.002597
-vsr,synth_cells,66830
+vsr,setup_slack_ns,0.003199
+vsr,synth_cells,70121
+vsr,timed_endpoints,81064
