@@ -1036,10 +1036,10 @@ chip level.
 Sign-off adds the 2 mW of each macro to the power that the macro's Liberty
 view gives, about 3.9 mW a bank on the workload, nearly all of it on the
 clock pin, so that each bank draws 5.9 mW in its drop analysis. On the grid
-above, sign-off then reads 3.20% on VDD and 3.88% on VSS, worst at the M4
-pins of ``u_mbank_10`` and ``u_mbank_00`` (run record Closure of the first
-sign-off misses). With 2 mW a bank, the flow's own analysis of the same grid
-reads 1.50% and 1.71%. The drop is therefore not within the limit as sign-off
+above, sign-off then reads 3.29% on VDD and 4.19% on VSS, worst at the M4
+pins of ``u_mbank_10`` and ``u_mbank_00`` (run record Second sign-off run).
+With 2 mW a bank, the flow's own analysis of this grid on an earlier layout
+reads 1.50% and 1.71% (run record Closure of the first sign-off misses). The drop is therefore not within the limit as sign-off
 reads it, and is listed as open.
 
 

@@ -16,6 +16,7 @@ close_c,78f8a47,eco,3.8,0.0,17.3,0,0,13361.9,89340,ECO on the routed database in
 vt_recovery_a,78f8a47,vt_recovery,2.1,0,-72.0,,,13481.4,91471,Vt recovery on route_f with registers swapped too; sign-off slack SS setup and shift SS hold; RVT/LVT/SLVT 74.2/17.1/8.7%; leakage TT 1.667 mW (1.829 before); shift hold 2.4 ps worse by a moved port reference; working tree had uncommitted flow files
 vt_recovery_b,78f8a47,vt_recovery,2.1,0,-69.6,,,13481.4,91471,Vt recovery with cells on clock nets kept; sign-off func SS setup 2.1 ps and hold func FF 11.8 ps; shift hold as before; RVT/LVT/SLVT 73.7/17.0/9.3%; leakage TT 1.690 mW; 21044 cells changed; frozen and lvs pass; working tree had uncommitted flow files
 vt_recovery_c,78f8a47,vt_recovery,-0.15,-0.2,,,,13481.4,91471,restoring around paths under 5 ps took 546 cells back and the stage stopped on its own check (flow session func SS -0.15 ps against -0.06 before); not taken; working tree had uncommitted flow files
-vt_recovery_d,7fecf5e,vt_recovery,2.7,0,46.1,,,,89340,Vt recovery on the closing ECO database (close_c); sign-off func SS setup 2.7 ps (3.2 before) and every hold met; RVT/LVT/SLVT 74.9/16.7/8.4%; leakage TT 1.678 mW; 21229 cells changed; frozen slack power pass; working tree had uncommitted flow files
+vt_recovery_d,7fecf5e,vt_recovery,2.7,0,46.1,,,,92191,Vt recovery on the closing ECO database of flow_g; sign-off func SS setup 2.7 ps (3.2 before) and every hold met; RVT/LVT/SLVT 74.9/16.7/8.4%; leakage TT 1.678 mW; 21229 cells changed; frozen slack power pass; working tree had uncommitted flow files
 flow_g,7fecf5e,eco,8.9,0.0,17.1,0,0,13498.3,92191,first flow on the netlist with the pair mark (70121 cells synthesized); route setup 4.5 ps and hold 20.1 ps; ECO 0 ends left short; insertion 366.6 ps and skew 53.6 ps by the own check; SLVT 20.2/23.0% placed/ECO; util 67.3%; core 265.73 x 170.64 um
 signoff_second,7fecf5e,signoff,3.2,0,12.6,0,0,13498.3,92191,whole sign-off run: FAIL with 27 checks passing; failed record (figures not yet recorded after the RTL change); open IR 3.29% VDD 4.19% VSS; setup func SS +3.2 ps; hold shift FF +12.6 ps; DRC clean in 101 of 504 windows; power 109.5 mW; leakage 1.80 mW
+vt_recovery_signoff,f47328e,vt_recovery,2.7,0,15.3,0,0,13498.3,92191,Vt recovery on the flow_g ECO database; whole sign-off of the level: OPEN with 28 checks passing, only IR open (3.28% VDD 4.16% VSS); 21229 cells resized; RVT/LVT/SLVT 74.9/16.7/8.4%; leakage TT 1.678 mW (1.801 closed)

@@ -138,7 +138,8 @@ On the closing ECO database
 ---------------------------
 
 The same script then ran on the database of the closing ECO stage
-(``build/vsr/eco``, run ``close_c``), which is now the closed design. It
+(``build/vsr/eco``, flow run ``flow_g`` of commit 7fecf5e), which is now the
+closed design. It
 took 18 minutes and changed 21,229 cells. ``frozen``, ``slack`` and
 ``power`` passed.
 
@@ -173,13 +174,29 @@ cells on it went from SLVT to LVT although the flow's session read at least
 10 ps on their pins, so that session does not see this check as sign-off
 does. The cause was not traced.
 
-Not checked
------------
+Whole sign-off run
+------------------
 
-``drc`` (``--only drc``) on the recovered GDS found the one marker that the
-closed design has (``V0.M1.AUX.3`` at 215.65, 66.02), with 78,930 stock
-markers as before, so the new implant boundaries add no class of error. The
-``routing``, ``ir``, ``gatesim``, ``equiv`` and ``rtl`` checks were not run on
-the result, nor a whole sign-off of the level. The wires are unchanged, so
-``routing`` and ``ir`` should read as for the closed design. The timing views
-and LEF of the recovered database were not written.
+A whole run of the level, ``signoff run signoff/vsr_vt_recovery.toml -j 4
+--record``, on the recovery of the ``flow_g`` database (``make vt-recovery``
+at commit f47328e, the same script) took 74 minutes and ended with SIGNOFF
+OPEN: 28 checks passed, and the static drop, listed in ``signoff/pending``,
+is the only open item.
+
+.. code-block:: text
+
+   PASS  frozen       24 of 24 items passed, 463 s
+   PASS  slack        36 of 36 items passed, 938 s
+   OPEN  ir           0 of 2 items passed, 3391 s
+           fail drop/VDD: 3.2804 % (at most 3), 23 mV at u_mbank_10.u_ram (82.63, 130.704)
+           fail drop/VSS: 4.163 % (at most 3), 29.1 mV at u_mbank_00.u_ram (11.546, 130.704)
+   PASS  drc          3 of 3 items passed, 4283 s
+   SIGNOFF OPEN vsr_vt_recovery (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` counts 21,229 cells resized and none added, removed or moved. The
+goal on TT leakage holds (1.678 mW, at most 1.75), against 1.801 mW in the
+second sign-off run of the closed design. Setup and hold match the table
+above to 0.1 ps. Gate-level simulation, equivalence, the RTL match, routing,
+LVS and DRC (101 of 504 windows, no marker outside the stock rules) pass.
+``make vt-mix-recovery`` reads 74.9% RVT and 8.4% SLVT. The timing views and
+LEF of the recovered database were not written.
