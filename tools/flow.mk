@@ -13,6 +13,7 @@ RUN_PNR = FLOW_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit
 # low.
 EQCHECK_DIR := $(BUILD)/eqcheck
 EQCHECK_REPORT := $(EQCHECK_DIR)/report.json
+EQUIVALENCE_REPORT := $(EQCHECK_REPORT)
 
 $(EQCHECK_DIR)/inputs.md5: $(LAST_NETLIST) FORCE
 	$(call stamp,$(LAST_NETLIST) $(RTL_FILES) tools/eqcheck.yaml,$(LANES) $(SLOW_LIBS))
