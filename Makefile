@@ -140,7 +140,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.md5
 ir-sources: $(PLACE_DB)
 	python3 scripts/ir_sources.py $(BUILD)/place/$(TOP).def signoff/vsr.sources.toml
 
-equivalence: $(EQCHECK_REPORT)
+equivalence: $(EQUIVALENCE_REPORT)
 
 # reference model and its framing rules
 model-test:
