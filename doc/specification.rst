@@ -850,11 +850,12 @@ the clock tree and are not in the synthesized count.
 Outline
 ~~~~~~~
 
-The core is a rectangle of about 1.5:1 (width to height), with its area set
-by a starting utilization of 63% counted over cells, taps and macros. The
-macro row sets the least width, 12 macros x 16.72 um + 6 channels x 10 um +
-2 ends x 1 um = 262.64 um. The table gives the derivation from the estimate
-and the derivation from the two-lane count that was placed.
+The outline was set at the RTL freeze by a starting utilization of 63%,
+counted over cells, taps and macros, and is fixed in the floorplan settings
+since then. A later netlist moves the utilization, not the outline. The macro
+row sets the least width, 12 macros x 16.72 um + 6 channels x 10 um + 2 ends x
+1 um = 262.64 um. The table gives the derivation from the estimate and from
+the netlist of the freeze (70,133 synthesized cells at two lanes).
 
 .. list-table::
    :header-rows: 1
@@ -862,10 +863,10 @@ and the derivation from the two-lane count that was placed.
 
    * - Figure
      - From the estimate
-     - As placed, two lanes
+     - At the RTL freeze
    * - Standard cells
      - 88,000 at about 0.14 um², 12,320 um² with taps
-     - 66,842 at the size of their scan flops, 11,323 um²
+     - 11,533 um² at the size of their scan flops
    * - Taps
      - In the cells above
      - 175 um²
@@ -874,36 +875,36 @@ and the derivation from the two-lane count that was placed.
      - 16,854 um²
    * - Area to place
      - 29,174 um²
-     - 28,352 um²
+     - 28,562 um²
    * - Core area at 63%
      - 46,300 um²
-     - 45,004 um²
+     - 45,345 um²
    * - Height
      - 46,300 / 263 = 176 um
      - 632 rows, 170.64 um
    * - Width
      - 263 um
-     - 263.74 um
+     - 265.734 um
    * - Ratio
      - 1.49:1
-     - 1.55:1
+     - 1.56:1
    * - Channels
      - 10 um
-     - 10.14 um
+     - 10.46 um
    * - Band under the macro row
      - 92 um
      - 86.64 um
 
-The placed outline counts every register at the size of its SDFH scan flop,
-because the scan swap follows the floorplan. At 1.5:1 the core area would be
-260.8 um wide, which is narrower than the macro row, so the row sets the width.
-The height is the area divided by that width, 171.4 um, rounded down to a whole
-set of eight rows (2.16 um). Sets of eight rows keep the north edge and the
-macros' M4 pins on the 48 nm grid of the M4 tracks. This gives 79 sets, 632
-rows and 170.64 um. The width then makes up the area, rounded up to whole
-sites of 0.054 um, and comes to 263.74 um. The ratio of 1.55:1 is within the
-1.4 to 1.6 that the floorplan check accepts. The core sits 2.16 um inside the
-die on every side.
+Every register counts at the size of its SDFH scan flop, because the scan
+swap follows the floorplan. At 1.5:1 the core would be narrower than the
+macro row, so the row sets the width. The height is the area divided by that
+width, rounded down to a whole set of eight rows (2.16 um). Sets of eight rows
+keep the north edge and the macros' M4 pins on the 48 nm grid of the M4
+tracks. This gives 79 sets, 632 rows and 170.64 um. The width then makes up
+the area, rounded up to whole sites of 0.054 um, and comes to 265.734 um. The
+core sits 2.16 um inside the die on every side, so the die is 270.054 x
+174.96 um (47,249 um²), within the specification's 47,300 um². The floorplan
+check reports the starting utilization of each new netlist against 63%.
 
 Macros
 ~~~~~~
@@ -913,7 +914,7 @@ it, with their lower edge at y = 88.8 um in die coordinates. The row is made
 of six abutting groups, each a macro in ``MY``, a channel and a macro in
 ``R0``, with 1 um from the row to each side edge. The group pitch is the core
 width less the two ends, divided by six and rounded down to whole sites,
-43.578 um. That leaves 43.578 − 2 x 16.72 = 10.14 um for each channel. In
+43.902 um. That leaves 43.902 − 2 x 16.72 = 10.46 um for each channel. In
 ``R0`` the pins of the macro lie on its west edge. Both macros of a group then
 face their channel, and each channel takes the pins of two macros. The read
 data pins lie in the lowest 37 um of the pin edge, nearest the logic, and the
@@ -960,12 +961,12 @@ Pins
      - ``m_blend_*`` (131), ``m_res_*`` (67)
      - 198
    * - South
-     - 263.74 um
+     - 265.73 um
      - ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``, ``reg_*``
        (75), ``scan_*`` (34)
      - 113
    * - North
-     - 263.74 um
+     - 265.73 um
      - None, the macro row is flush with this edge
      - 0
 

@@ -34,30 +34,11 @@ set macro_master [[$block findInst [lindex $macro_names 0]] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $units}]
 set macro_height [expr {double([$macro_master getHeight]) / $units}]
 
-# Taps stand in every other row, at four times the tap distance along each,
-# and at both ends of each row piece. The macro row cuts its rows into the six
-# channels.
-set row_least [expr {12 * $macro_width + 6 * $MACRO_CHANNEL_LEAST + 2 * $MACRO_ROW_END}]
-set tap_area [expr {0.108 * $row_height}]
-proc tap_estimate {width height} {
-  set rows [expr {$height / $::row_height}]
-  set macro_rows [expr {$::macro_height / $::row_height}]
-  set taps [expr {$rows * $width / (4.0 * $::TAP_DISTANCE) + 2 * ($rows + 5 * $macro_rows)}]
-  expr {$taps * $::tap_area}
-}
-
 # outline
-set fixed_area [expr {$cell_area + $macro_area}]
-set core_area [expr {($fixed_area + [tap_estimate $row_least 170.0]) * 100.0 / $CORE_UTILIZATION}]
-set width [expr {max($row_least, sqrt($CORE_ASPECT_RATIO * $core_area))}]
-# Rows come in sets of eight (2.16 um), so the north edge and the macros' M4
-# pins stay on the 48 nm grid of the M4 tracks. The set below the ideal height
-# is taken and the width makes up the area.
-set row_set [expr {8 * $row_height}]
-set rows [expr {8 * int($core_area / $width / $row_set)}]
-set height [expr {$rows * $row_height}]
-set core_area [expr {($fixed_area + [tap_estimate $width $height]) * 100.0 / $CORE_UTILIZATION}]
-set width [expr {$site_width * ceil($core_area / $height / $site_width)}]
+# The outline was fixed at the RTL freeze, at 63% starting utilization of the
+# frozen netlist, so a later netlist moves the utilization and not the outline.
+set width $CORE_WIDTH
+set height $CORE_HEIGHT
 puts [format "core %.3f x %.3f um, ratio %.2f, %.0f um2 of cells, %.0f um2 of macros" \
   $width $height [expr {$width / $height}] $cell_area $macro_area]
 
@@ -112,6 +93,17 @@ tapcell -distance $TAP_DISTANCE \
 source [file dirname [info script]]/pins.tcl
 source [file dirname [info script]]/pdn.tcl
 source [file dirname [info script]]/scan_swap.tcl
+
+# starting utilization, with the taps and the scan flops in place
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set start_file [open $stage_dir/start_utilization.rpt w]
+puts $start_file [format "start_utilization %.2f %.1f %.1f" \
+  [expr {100.0 * $placed_area / $width / $height}] $placed_area [expr {$width * $height}]]
+close $start_file
 
 report_utilization $stage_dir/utilization.rpt
 run_hook floorplan

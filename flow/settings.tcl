@@ -1,6 +1,7 @@
 # floorplan
-set CORE_UTILIZATION 63
-set CORE_ASPECT_RATIO 1.5
+# outline of the RTL freeze, 1.56:1, in whole sites and sets of eight rows
+set CORE_WIDTH 265.734
+set CORE_HEIGHT 170.64
 set CORE_MARGIN 2.16
 set MACRO_ROW_END 1.0
 set MACRO_CHANNEL_LEAST 10.0

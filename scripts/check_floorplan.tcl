@@ -5,6 +5,7 @@ set require_chains [expr {[info exists ::env(REQUIRE_CHAINS)] && $::env(REQUIRE_
 
 # targets
 set start_utilization 63.0
+set start_range {62.0 64.0}
 # The outline is sized for 63% at the floorplan. The scan swap and placement repair add up to
 # 8 points by the placed design, so the band is wider above the target than below it.
 set utilization_range {61.0 71.0}
@@ -101,13 +102,21 @@ set status [expr {$utilization >= $low && $utilization <= $high ? "PASS" : "FAIL
 report $status utilization [format "%.1f%% of the core (%.0f of %.0f um2), band %.0f to %.0f%%" \
     $utilization $cell_area $core_area $low $high]
 
-set planned [setting CORE_UTILIZATION]
-if {$planned eq ""} {
-    report PASS start_utilization "the outline is given by area, and the band above holds it"
-} elseif {abs($planned - $start_utilization) < 0.5} {
-    report PASS start_utilization "CORE_UTILIZATION $planned"
+# The outline is fixed, so the starting utilization follows the netlist.
+set start_file [expr {[info exists ::env(START_FILE)] ? $::env(START_FILE) : ""}]
+if {$start_file eq "" || [catch {open $start_file} handle]} {
+    report FAIL start_utilization "no floorplan report '$start_file'"
 } else {
-    report FAIL start_utilization "CORE_UTILIZATION $planned, target $start_utilization"
+    set line [string trim [read $handle]]
+    close $handle
+    if {![regexp {^start_utilization ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $line -> start placed area]} {
+        report FAIL start_utilization "unparsed line '$line' in $start_file"
+    } else {
+        lassign $start_range low high
+        set status [expr {$start >= $low && $start <= $high ? "PASS" : "FAIL"}]
+        report $status start_utilization [format "%.1f%% at the floorplan (%.0f of %.0f um2), target %.0f%%, band %.0f to %.0f%%" \
+            $start $placed $area $start_utilization $low $high]
+    }
 }
 
 # outline

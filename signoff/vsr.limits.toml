@@ -96,3 +96,9 @@ min = 8
 figure = "pair_cycle_margin"
 value = "3072 + 9 * 8960 / bench_lanes + 8 * 160 - bench_pair_cycles"
 min = 0
+
+# outline at RTL freeze: 63% starting utilization of the frozen netlist gives a
+# 270.05 x 174.96 um die (265.73 x 170.64 um core, 1.56:1)
+[[goal]]
+figure = "die_area_um2"
+max = 47300
