@@ -85,9 +85,15 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     }
   }
 
-  # The register-domain flops of a chain go to its head as one run.
+  # The register-domain flops of a chain stay together as one run just behind
+  # its head. At the head they took scan_in through the hold buffers of shift,
+  # which set the worst functional path.
   set register_run [lsearch -all -inline -index 3 $order register]
-  set order [concat $register_run [lsearch -all -inline -index 3 $order core]]
+  set core_run [lsearch -all -inline -index 3 $order core]
+  if {[llength $core_run] < 2} {
+    error "strip $strip has no core-domain flops to head and end its chain"
+  }
+  set order [concat [lrange $core_run 0 0] $register_run [lrange $core_run 1 end]]
 
   # The chain ends on a flop near its tail whose QN drives no buffer or
   # inverter, so that the trace from scan_out meets no side branch, and never
@@ -97,7 +103,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   set least_fanout ""
   for {set position [expr {[llength $order] - 1}]} {$position >= [llength $order] - 64} {incr position -1} {
     set inst [lindex $order $position 0]
-    if {[string match *first_stage* [$inst getName]]} {
+    if {[string match *first_stage* [$inst getName]] || [lindex $order $position 3] ne "core"} {
       continue
     }
     set loads [[[$inst findITerm QN] getNet] getITerms]
@@ -151,7 +157,7 @@ foreach order $chains entry $scan_inputs {
   }
 
   set register_flops [llength [lsearch -all -index 3 $order register]]
-  set run [expr {$register_flops ? "register-domain run at 0 to [expr {$register_flops - 1}]" : "core domain only"}]
+  set run [expr {$register_flops ? "register-domain run at 1 to $register_flops" : "core domain only"}]
   set summary($chain) [format "chain %2d  %4d flops  %-13s  %s" $chain [llength $order] \
     [expr {[llength $order] % 2 ? "inverting" : "non-inverting"}] $run]
 }

@@ -445,8 +445,6 @@ proc scan_output {inst} {
     return ""
 }
 
-# Follows scan_in through scan flops and single-input buffers or inverters to a scan_out port.
-# Returns the number of flops, or -1 where the chain breaks.
 # Follows scan_in through scan flops to a scan_out port. Between two flops the link may pass
 # buffers and inverters that repair put in, beside side branches, so each link is searched
 # breadth first through single-input cells. Returns the number of flops, or -1 where the chain breaks.
@@ -481,6 +479,31 @@ proc link_end {net} {
     return {}
 }
 
+# The register domain's clock comes from the test clock mux through gates and buffers.
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return core
+        }
+        set source [$driver getInst]
+        if {[string match u_clock_mux.* [$source getName]]} {
+            return register
+        }
+        set next "NULL"
+        foreach pin {CLK A} {
+            set input [$source findITerm $pin]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return core
+}
+
 proc chain_length {bterm} {
     set net [$bterm getNet]
     set flops 0
@@ -492,6 +515,10 @@ proc chain_length {bterm} {
         if {$kind ne "flop"} {
             return -1
         }
+        if {$flops == 0} {
+            set ::chain_head([$bterm getName]) $object
+        }
+        set ::chain_tail([$bterm getName]) $object
         set output [scan_output $object]
         if {$output eq ""} {
             return -1
@@ -538,6 +565,20 @@ if {$driving_inputs == 0 && !$require_chains} {
         set status [expr {$spread <= $chain_spread ? "PASS" : "FAIL"}]
         report $status scan_chains [format "%d chains of %d to %d flops, spread %.1f%% (at most %.0f%%), %d scan flops" \
             $chain_count $shortest $longest [expr {100 * $spread}] [expr {100 * $chain_spread}] $scan_flops]
+
+        # A register-domain flop at either end of a chain meets the scan port
+        # through the hold buffers of shift.
+        set register_ends {}
+        foreach port [lsort [array names ::chain_head]] {
+            foreach end [list $::chain_head($port) $::chain_tail($port)] {
+                if {[clock_domain $end] eq "register"} {
+                    lappend register_ends "$port [$end getName]"
+                }
+            }
+        }
+        set status [expr {[llength $register_ends] ? "FAIL" : "PASS"}]
+        report $status chain_ends [format "%d chain ends in the register domain %s" \
+            [llength $register_ends] [lrange $register_ends 0 3]]
     }
 }
 
