@@ -116,6 +116,46 @@ nine.
      - The ``pair_cycles`` and ``pair_iterations`` goals of
        ``test=workload`` (44,013 of 44,672 cycles at two lanes, eight
        iterations)
+   * - 10
+     - Every bank's clock runs in every cycle, and the macro's Liberty view
+       charges 1.345 pJ on each clock edge whether ``ce_in`` is high or not,
+       3.8 mW a bank at 1.40 GHz. With the 2 mW of the IR assumption on top,
+       each bank draws 5.9 mW, and the static drop reads 3.29% on VDD and
+       4.19% on VSS against 3% (second sign-off run). The specification asks
+       for clock gating throughout.
+     - high
+     - A change after the freeze. Each ``vsr_sram`` gates its macro's clock
+       with a ``vsr_clock_gate`` on the macro enable (``we | re``), with
+       ``scan_en`` as test enable. The read register and its valid flag stay
+       on the free clock. The read of the change found items 11 and 12.
+     - The bank clock run (``make bank-clock``): every clock edge at each of
+       the twelve macro pins comes with ``ce_in`` high, and each bank has
+       both access edges and idle cycles. Seen to fail with the gate
+       bypassed in a scratch copy of the RTL. Equivalence of the routed
+       netlist with the RTL. The static drop of sign-off (run record Bank
+       clock gating and feed pattern)
+   * - 11
+     - The clock script disconnects each macro's clock pin before the tree
+       is built and hangs both banks of a channel on one buffer fed from an
+       ungated tree net. With a gate in each wrapper, the gate would drive
+       nothing, every bank would keep the free clock, and the routed netlist
+       would differ from the RTL at all twelve macro clock pins.
+     - high
+     - The clock script takes each bank's gate off the clock instead, moves
+       it beside the bank's clock pin, sizes it to ``ICGx4``, and hangs both
+       gates of a channel on the buffer, which is tapped where the banks
+       come nearest the mean register arrival.
+     - Equivalence of the routed netlist with the RTL in CI, and the clock
+       check over the macro pins
+   * - 12
+     - ``re`` is not registered. It comes through the gather's issue logic
+       and fans out to nine banks, and its setup is now checked at the
+       gate's clock pin, which lies ahead of the macro's pin by the gate's
+       delay. Before the change the worst ``ce_in`` had 128 ps at SS.
+     - medium
+     - None in the RTL. The gate is sized so that it adds little delay, and
+       the enable is timed like any other path at every corner.
+     - Sign-off setup in ``func`` at SS
 
 Later changes to the architecture are reviewed in the same way, and their
 findings are added to this table.

@@ -105,7 +105,10 @@ segment.
 
 Each macro sits in a ``vsr_sram`` wrapper. The macro address is the write
 address when ``we`` is set and the read address otherwise, and the macro is
-enabled on either. The read data are registered at once beside the macro
+enabled on either. The macro's clock passes a clock gate that opens on the
+same enable, because the macro's Liberty view charges its clock energy on
+every edge, enabled or not (1.345 pJ an edge, 3.8 mW at 1.40 GHz). The read
+register and its valid flag stay on the free clock. The read data are registered at once beside the macro
 pins, and data appear in ``rdata`` two cycles after ``re`` and ``raddr``. The
 read register loads only in the cycle after a read, because the macro drives
 an unknown value on idle cycles. The loader and the gather are never active
@@ -585,9 +588,15 @@ stage then drives only its second stage, and a port load cannot shorten its
 resolution time.
 
 Clock gates are ``vsr_clock_gate`` instances (``ICGx1_ASAP7_75t_R``), and
-each unit gates its wide registers on its enables. The test enable of all
+each unit gates its wide registers on its enables. Each ``vsr_sram`` gates
+its macro's clock on the macro's enable, so a macro gets a clock edge only
+in a cycle in which ``ce_in`` is high, and on every edge while ``scan_en``
+is 1. The bank clock run of the testbench checks this at each macro's clock
+pin. The test enable of all
 gates is ``scan_en``, and all registers shift. The synchronized reset of a
-domain is ORed into the enable of each gate in that domain. A synchronous
+domain is ORed into the enable of each register gate in that domain. The
+macro gates take no reset term, because a macro holds nothing that reset
+must clear. A synchronous
 reset acts only on a clock edge, and a register behind a closed gate gets
 none. Without the OR, a gated valid register would keep its random start
 value through reset, and ``m_blend_tvalid`` could be high with no pair running,

@@ -7,16 +7,22 @@ set units [$block getDbUnitsPerMicron]
 # above, which have about 19.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins
-# The tree builder would give the banks a tree of their own, clocked well
-# before the registers. They leave the clock here and join the register tree
+# SRAM clock gates
+# Each bank takes its clock from a clock gate of its own. The tree builder
+# would give the gates a tree of their own, clocked well before the
+# registers, so the gates leave the clock here and join the register tree
 # once it is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_clocks [list $inst [$pin getNet]]
-    $pin disconnect
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+      error "the clock pin of [$inst getName] has no clock gate"
+    }
+    set gate [$driver getInst]
+    [[$inst findITerm clk] getNet] setSigType CLOCK
+    [$gate findITerm CLK] disconnect
+    lappend sram_clocks [list $inst $gate]
   }
 }
 
@@ -68,11 +74,13 @@ foreach buffer $trunk_buffers {
 }
 run_hook cts_trunk_layers
 
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # The two banks of a channel face it with their clock pins at its north end,
-# 84 um above the band. A buffer there drives both, and takes its clock from
-# the ungated net of the tree that brings the banks nearest to the mean
-# arrival at the registers. Each candidate is tried on the estimated wires.
+# 84 um above the band. Each bank's gate moves beside its clock pin, sized up
+# to drive the pin with little delay, and a buffer between them drives both
+# gates. It takes its clock from the ungated
+# net of the tree that brings the banks nearest to the mean arrival at the
+# registers. Each candidate is tried on the estimated wires.
 proc is_gated {net} {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
@@ -110,13 +118,20 @@ foreach pin $register_pins {
 set register_mean [expr {[tcl::mathop::+ {*}$sample] / [llength $sample]}]
 puts [format "mean register clock arrival %.1f ps at slow" $register_mean]
 
-set banks [lsort -integer -index 1 [lmap entry $sram_clocks {list [lindex $entry 0] [[[lindex $entry 0] getBBox] xMin]}]]
+set banks [lsort -integer -index 2 [lmap entry $sram_clocks {list {*}$entry [[[lindex $entry 0] getBBox] xMin]}]]
 set db [ord::get_db]
 set channel 0
 foreach {west east} $banks {
   set pins [list [[lindex $west 0] findITerm clk] [[lindex $east 0] findITerm clk]]
   set x [expr {([[[lindex $pins 0] getBBox] xCenter] + [[[lindex $pins 1] getBBox] xCenter]) / 2}]
   set y [expr {[[[lindex $pins 0] getBBox] yCenter] - round($CLOCK_SRAM_DROP * $units)}]
+  set gates [list [lindex $west 1] [lindex $east 1]]
+  foreach gate $gates pin $pins side {1 -1} {
+    $gate swapMaster [$db findMaster $CLOCK_SRAM_GATE_CELL]
+    set width [[$gate getMaster] getWidth]
+    set gate_x [expr {[[$pin getBBox] xCenter] + $side * round($CLOCK_SRAM_GATE_GAP * $units) - ($side < 0 ? $width : 0)}]
+    $gate setLocation $gate_x [expr {[[$pin getBBox] yCenter] - [[$gate getMaster] getHeight] / 2}]
+  }
   # The net and the buffer take different names, because a netlist reader
   # refuses a cell and a wire of one name.
   set name clock_sram_$channel
@@ -126,8 +141,8 @@ foreach {west east} $banks {
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $sram_net
-  foreach pin $pins {
-    $pin connect $sram_net
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $sram_net
   }
 
   set mouth_y [[[lindex $west 0] getBBox] yMin]
@@ -153,7 +168,7 @@ foreach {west east} $banks {
   }
   $input disconnect
   $input connect $chosen
-  puts [format "%s drives %s and %s from %s, arrival %.1f ps at slow" $name \
+  puts [format "%s drives the gates of %s and %s from %s, arrival %.1f ps at slow" $name \
     [[lindex $west 0] getName] [[lindex $east 0] getName] [$chosen getName] $chosen_late]
   incr channel
 }

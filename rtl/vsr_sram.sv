@@ -1,5 +1,6 @@
 module vsr_sram (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         we,
   input  logic [7:0]   waddr,
   input  logic [127:0] wdata,
@@ -12,12 +13,22 @@ module vsr_sram (
   logic         macro_enable;
   logic [127:0] macro_rdata;
   logic         read_pending;
+  logic         macro_clk;
 
   assign macro_addr = we ? waddr : raddr;
   assign macro_enable = we | re;
 
-  fakeram_256x128 u_ram (
+  // the macro draws its clock energy on every edge, enabled or not, so its
+  // clock runs only in access cycles.
+  vsr_clock_gate u_macro_gate (
     .clk     (clk),
+    .en      (macro_enable),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x128 u_ram (
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (we),
     .addr_in (macro_addr),

@@ -450,123 +450,135 @@ module vsr_top #(
   // the bank buses. banks 00 to 12 take the write bus before its middle
   // register stage, and the other six take it after that stage
   vsr_sram u_mbank_00 (
-    .clk   (clk_core),
-    .we    (mb_we[0]),
-    .waddr (near_waddr),
-    .wdata (near_wdata),
-    .re    (mb_re[0]),
-    .raddr (mb_raddr[7:0]),
-    .rdata (mb_rdata[127:0])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[0]),
+    .waddr   (near_waddr),
+    .wdata   (near_wdata),
+    .re      (mb_re[0]),
+    .raddr   (mb_raddr[7:0]),
+    .rdata   (mb_rdata[127:0])
   );
 
   vsr_sram u_mbank_01 (
-    .clk   (clk_core),
-    .we    (mb_we[1]),
-    .waddr (near_waddr),
-    .wdata (near_wdata),
-    .re    (mb_re[1]),
-    .raddr (mb_raddr[15:8]),
-    .rdata (mb_rdata[255:128])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[1]),
+    .waddr   (near_waddr),
+    .wdata   (near_wdata),
+    .re      (mb_re[1]),
+    .raddr   (mb_raddr[15:8]),
+    .rdata   (mb_rdata[255:128])
   );
 
   vsr_sram u_mbank_02 (
-    .clk   (clk_core),
-    .we    (mb_we[2]),
-    .waddr (near_waddr),
-    .wdata (near_wdata),
-    .re    (mb_re[2]),
-    .raddr (mb_raddr[23:16]),
-    .rdata (mb_rdata[383:256])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[2]),
+    .waddr   (near_waddr),
+    .wdata   (near_wdata),
+    .re      (mb_re[2]),
+    .raddr   (mb_raddr[23:16]),
+    .rdata   (mb_rdata[383:256])
   );
 
   vsr_sram u_mbank_10 (
-    .clk   (clk_core),
-    .we    (mb_we[3]),
-    .waddr (near_waddr),
-    .wdata (near_wdata),
-    .re    (mb_re[3]),
-    .raddr (mb_raddr[31:24]),
-    .rdata (mb_rdata[511:384])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[3]),
+    .waddr   (near_waddr),
+    .wdata   (near_wdata),
+    .re      (mb_re[3]),
+    .raddr   (mb_raddr[31:24]),
+    .rdata   (mb_rdata[511:384])
   );
 
   vsr_sram u_mbank_11 (
-    .clk   (clk_core),
-    .we    (mb_we[4]),
-    .waddr (near_waddr),
-    .wdata (near_wdata),
-    .re    (mb_re[4]),
-    .raddr (mb_raddr[39:32]),
-    .rdata (mb_rdata[639:512])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[4]),
+    .waddr   (near_waddr),
+    .wdata   (near_wdata),
+    .re      (mb_re[4]),
+    .raddr   (mb_raddr[39:32]),
+    .rdata   (mb_rdata[639:512])
   );
 
   vsr_sram u_mbank_12 (
-    .clk   (clk_core),
-    .we    (mb_we[5]),
-    .waddr (near_waddr),
-    .wdata (near_wdata),
-    .re    (mb_re[5]),
-    .raddr (mb_raddr[47:40]),
-    .rdata (mb_rdata[767:640])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[5]),
+    .waddr   (near_waddr),
+    .wdata   (near_wdata),
+    .re      (mb_re[5]),
+    .raddr   (mb_raddr[47:40]),
+    .rdata   (mb_rdata[767:640])
   );
 
   vsr_sram u_mbank_20 (
-    .clk   (clk_core),
-    .we    (mb_we[6]),
-    .waddr (far_waddr),
-    .wdata (far_wdata),
-    .re    (mb_re[6]),
-    .raddr (mb_raddr[55:48]),
-    .rdata (mb_rdata[895:768])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[6]),
+    .waddr   (far_waddr),
+    .wdata   (far_wdata),
+    .re      (mb_re[6]),
+    .raddr   (mb_raddr[55:48]),
+    .rdata   (mb_rdata[895:768])
   );
 
   vsr_sram u_mbank_21 (
-    .clk   (clk_core),
-    .we    (mb_we[7]),
-    .waddr (far_waddr),
-    .wdata (far_wdata),
-    .re    (mb_re[7]),
-    .raddr (mb_raddr[63:56]),
-    .rdata (mb_rdata[1023:896])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[7]),
+    .waddr   (far_waddr),
+    .wdata   (far_wdata),
+    .re      (mb_re[7]),
+    .raddr   (mb_raddr[63:56]),
+    .rdata   (mb_rdata[1023:896])
   );
 
   vsr_sram u_mbank_22 (
-    .clk   (clk_core),
-    .we    (mb_we[8]),
-    .waddr (far_waddr),
-    .wdata (far_wdata),
-    .re    (mb_re[8]),
-    .raddr (mb_raddr[71:64]),
-    .rdata (mb_rdata[1151:1024])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (mb_we[8]),
+    .waddr   (far_waddr),
+    .wdata   (far_wdata),
+    .re      (mb_re[8]),
+    .raddr   (mb_raddr[71:64]),
+    .rdata   (mb_rdata[1151:1024])
   );
 
   vsr_sram u_fbank_0 (
-    .clk   (clk_core),
-    .we    (fb_we[0]),
-    .waddr (far_waddr),
-    .wdata (far_wdata),
-    .re    (fb_re[0]),
-    .raddr (fb_raddr[7:0]),
-    .rdata (fb_rdata[127:0])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (fb_we[0]),
+    .waddr   (far_waddr),
+    .wdata   (far_wdata),
+    .re      (fb_re[0]),
+    .raddr   (fb_raddr[7:0]),
+    .rdata   (fb_rdata[127:0])
   );
 
   vsr_sram u_fbank_1 (
-    .clk   (clk_core),
-    .we    (fb_we[1]),
-    .waddr (far_waddr),
-    .wdata (far_wdata),
-    .re    (fb_re[1]),
-    .raddr (fb_raddr[15:8]),
-    .rdata (fb_rdata[255:128])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (fb_we[1]),
+    .waddr   (far_waddr),
+    .wdata   (far_wdata),
+    .re      (fb_re[1]),
+    .raddr   (fb_raddr[15:8]),
+    .rdata   (fb_rdata[255:128])
   );
 
   vsr_sram u_fbank_2 (
-    .clk   (clk_core),
-    .we    (fb_we[2]),
-    .waddr (far_waddr),
-    .wdata (far_wdata),
-    .re    (fb_re[2]),
-    .raddr (fb_raddr[23:16]),
-    .rdata (fb_rdata[383:256])
+    .clk     (clk_core),
+    .test_en (scan_en),
+    .we      (fb_we[2]),
+    .waddr   (far_waddr),
+    .wdata   (far_wdata),
+    .re      (fb_re[2]),
+    .raddr   (fb_raddr[23:16]),
+    .rdata   (fb_rdata[383:256])
   );
 
 endmodule

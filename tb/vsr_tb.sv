@@ -120,6 +120,7 @@ module vsr_tb;
   int seed;
   real core_period;
   bit stall_mode;
+  bit bank_clocks;
   int errors;
   int lanes;
   logic [31:0] random_state [6];
@@ -756,6 +757,9 @@ module vsr_tb;
     // the domain is in reset from the fourth rising edge after the pin falls, so values sampled from the fifth on are reset values
     entering = !rst_core_n && core_low_edges == 4 && !core_in_reset;
 
+    // the gate passes every edge while scan_en is high
+    bank_check_armed = core_acted && scan_en === 1'b0;
+
     pair_before = current;
     blend_before = blend_count;
     if (core_acted) begin
@@ -776,6 +780,25 @@ module vsr_tb;
       drop_pair();
     end
   end
+
+  // The bank clock check is bound to the macros from a file of its own, which
+  // only the runs with +bank_clocks compile, because the sign-off runs of this
+  // bench must not reach inside the design.
+  function automatic void check_bank_clocks();
+    if (bank_index.num() != BANKS) begin
+      fail($sformatf("the bank clock check is bound to %0d macros, expected %0d", bank_index.num(), BANKS));
+    end
+    foreach (bank_index[path]) begin
+      int bank = bank_index[path];
+      int idle = bank_idle_cycles[bank];
+      if (bank_idle_start[bank] >= 0.0) idle += idle_periods(bank_idle_start[bank]);
+      $display("bank clock %s: %0d access edges, %0d idle cycles, %0d edges with ce_in low",
+               path, bank_access_edges[bank], idle, bank_idle_edges[bank]);
+      if (bank_idle_edges[bank] != 0) fail($sformatf("%s got %0d clock edges with ce_in low", path, bank_idle_edges[bank]));
+      if (bank_access_edges[bank] == 0) fail($sformatf("%s got no access", path));
+      if (idle == 0) fail($sformatf("%s had no idle cycle", path));
+    end
+  endfunction
 
   // core domain sources and sinks
 
@@ -2225,6 +2248,8 @@ module vsr_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.714;
     stall_mode = test_name == "stalls";
+    bank_clocks = $test$plusargs("bank_clocks");
+    bank_clock_period = core_period;
     for (int stream = 0; stream < 6; stream++) begin
       random_state[stream] = mix(32'(seed), 32'(stream)) | 32'h1;
     end
@@ -2271,6 +2296,7 @@ module vsr_tb;
 
     wait_core_cycles(20);
     if (pairs_finished != pairs_sent) fail("pairs are left unfinished at the end of the run");
+    if (bank_clocks) check_bank_clocks();
     $display("core cycles %0d, pairs %0d", core_cycle, pairs_finished);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);

@@ -59,6 +59,29 @@ package vsr_tb_pkg;
     return 8'(sum >> 8);
   endfunction
 
+  // bank clock check
+  localparam int BANKS = 12;
+  real bank_clock_period = 0.714;
+  bit bank_check_armed = 0;
+  int bank_index [string];
+  int bank_access_edges [$];
+  int bank_idle_cycles [$];
+  int bank_idle_edges [$];
+  realtime bank_idle_start [$];
+
+  function automatic int bank_register(string path);
+    bank_index[path] = bank_access_edges.size();
+    bank_access_edges.push_back(0);
+    bank_idle_cycles.push_back(0);
+    bank_idle_edges.push_back(0);
+    bank_idle_start.push_back(-1.0);
+    return bank_index[path];
+  endfunction
+
+  function automatic int idle_periods(realtime start);
+    return $rtoi(($realtime - start) / bank_clock_period + 0.5);
+  endfunction
+
   function automatic logic [63:0] record_word0(logic [15:0] tag, logic [1:0] seam, logic [7:0] flags,
                                                int iterations, int sx, int sy, int sz);
     logic [63:0] word = '0;
