@@ -11,12 +11,14 @@ RUN_PNR = FLOW_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit
 # it runs in the real folder with its inputs one folder below. The scan
 # outputs leave the reference and a copy of the netlist, and scan_en is held
 # low.
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQUIVALENCE_NETLIST ?= $(LAST_NETLIST)
+EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
+EQCHECK_DIR := $(EQUIVALENCE_DIR)
 EQCHECK_REPORT := $(EQCHECK_DIR)/report.json
 EQUIVALENCE_REPORT := $(EQCHECK_REPORT)
 
-$(EQCHECK_DIR)/inputs.md5: $(LAST_NETLIST) FORCE
-	$(call stamp,$(LAST_NETLIST) $(RTL_FILES) tools/eqcheck.yaml,$(LANES) $(SLOW_LIBS))
+$(EQCHECK_DIR)/inputs.md5: $(EQUIVALENCE_NETLIST) FORCE
+	$(call stamp,$(EQUIVALENCE_NETLIST) $(RTL_FILES) tools/eqcheck.yaml,$(LANES) $(SLOW_LIBS))
 
 $(EQCHECK_REPORT): $(EQCHECK_DIR)/inputs.md5
 	rm -rf $(EQCHECK_DIR)/in $@
@@ -24,7 +26,7 @@ $(EQCHECK_REPORT): $(EQCHECK_DIR)/inputs.md5
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --unit-per-file \
 	  --remove-port scan_out --threads $(THREADS) --findings $(EQCHECK_DIR)/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQCHECK_DIR)/ref.log
 	perl -0pe 's/,\s*scan_out\s*\);/);/; s/^(\s*)output \[15:0\] scan_out;/$$1wire [15:0] scan_out;/m' \
-	  $(LAST_NETLIST) > $(EQCHECK_DIR)/in/net.v
+	  $(EQUIVALENCE_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml

@@ -70,3 +70,36 @@ scan-sim: $(SCAN_DIR)/chains.args $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
 	  echo "scan-sim $(SCAN_NETLIST): fail, exit code $$code, see $$log"; \
 	  exit 1; \
 	fi
+
+# bank clock gating
+BANK_CLOCK_TESTS ?= reset_sweep registers
+BANK_CLOCK_DIR ?= build/bank_clock
+BANK_CLOCK_SOURCES ?= $(RTL_FILES)
+BANK_CLOCK_CHECK ?= tb/vsr_bank_clock.sv
+BANK_CLOCK_OPTIONS ?=
+
+.PHONY: bank-clock
+
+# The macro check is bound from its own file, so that the sign-off runs of the
+# bench stay outside the design. A run passes only with exit code 0, a report
+# line for each of the twelve banks and BENCH PASS as its last verdict.
+bank-clock:
+	@mkdir -p $(BANK_CLOCK_DIR)
+	@status=0; \
+	for test in $(BANK_CLOCK_TESTS); do \
+	  log=$(BANK_CLOCK_DIR)/$$test.log; \
+	  poppy sim --top vsr_tb --timescale 1ns/1ps --threads $(SIM_THREADS) --seed 1 $(BANK_CLOCK_OPTIONS) \
+	    $(SIM_BENCH) $(BANK_CLOCK_CHECK) $(BANK_CLOCK_SOURCES) $(SIM_MODELS) \
+	    +test=$$test +bank_clocks +period_ns=$(XCHECK_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  banks=$$(grep -c '^bank clock .*: [0-9]* access edges, [0-9]* idle cycles, 0 edges with ce_in low$$' $$log); \
+	  verdict=$$(grep '^BENCH' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ $$banks -eq 12 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "bank-clock $$test: pass"; \
+	  else \
+	    echo "bank-clock $$test: fail, exit code $$code, $$banks clean banks, see $$log"; \
+	    grep '^BENCH FAIL' $$log | head -n 5; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
