@@ -58,8 +58,8 @@ LAST_NETLIST := $(ECO_NETLIST)
 include tools/flow.mk
 include tools/sim.mk
 -include mk/signoff.mk
-include mk/views.mk
 include mk/vt_recovery.mk
+include mk/views.mk
 
 .PHONY: synth floorplan place cts route eco picture readme-picture ir-sources equivalence model-test ci clean FORCE
 
@@ -146,20 +146,18 @@ equivalence: $(EQUIVALENCE_REPORT)
 model-test:
 	python3 -m unittest discover -s model
 
+# Each step of CI runs even where an earlier one failed, and the count comes
+# from the steps themselves.
+CI_STEPS := model-test bench xcheck bank-clock eco early equivalence check-chains vt-mix vt-mix-eco check-route \
+  check-clock scan-sim vt-recovery vt-mix-recovery vt-equivalence vt-early
+
 ci:
-	$(MAKE) model-test
-	$(MAKE) bench
-	$(MAKE) xcheck
-	$(MAKE) eco
-	$(MAKE) early
-	$(MAKE) equivalence
-	$(MAKE) check-floorplan REQUIRE_CHAINS=1
-	$(MAKE) vt-mix
-	$(MAKE) vt-mix PLACED_DEF=$(BUILD)/eco/$(TOP).def
-	$(MAKE) check-route
-	$(MAKE) check-clock
-	$(MAKE) scan-sim
-	@echo "ci: 12 passed, 0 failed"
+	@passed=0; failed=0; missed=; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed$${missed:+ ($$missed )}"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)

@@ -25,7 +25,7 @@ VT_ENV = STAGE_DIR=$(VT_BUILD) INPUT_DB=$(VT_INPUT_DB) \
   MODE_SDCS="func $(FUNC_SDC) shift $(SHIFT_SDC)" \
   TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_SCENE_LIBS="$(FAST_LIBS)"
 
-.PHONY: vt-recovery vt-mix-recovery
+.PHONY: vt-recovery vt-mix-recovery vt-equivalence vt-early
 
 vt-recovery: $(VT_DB) $(VT_GDS)
 
@@ -46,3 +46,11 @@ vt-mix-recovery: $(VT_DB)
 	@mkdir -p $(SIGNOFF_OUT)
 	tclsh scripts/vt_mix.tcl -min-rvt $(VT_MIN_RVT) $(VT_DEF) > $(SIGNOFF_OUT)/vt_mix_recovery.log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_OUT)/vt_mix_recovery.log; exit $$status
+
+# the recovered netlist against the RTL
+vt-equivalence: $(VT_NETLIST)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(VT_NETLIST) EQUIVALENCE_DIR=$(VT_BUILD)/equivalence
+
+# constraints and taps of the recovery level, on its DEF
+vt-early: $(VT_DEF)
+	$(SIGNOFF) run $(VT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(VT_DEF) --out $(SIGNOFF_OUT)/early_vt
