@@ -16,12 +16,16 @@ read_spef -name routed $stage_dir/$top.spef
 foreach lib [concat $::env(TYPICAL_LIBS) $::env(FAST_SCENE_LIBS)] {
   read_liberty $lib
 }
+# The scenes of a mode are defined before its SDC is read, because the SDC
+# takes the reference register of its port budgets from the clock arrivals of
+# the scenes that exist at that time. Read first, it measured the default
+# scene, which has the fast delays and no wires.
 foreach {mode sdc} $::env(MODE_SDCS) {
   set_mode $mode
-  read_sdc $sdc
   define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS) -spef routed
   define_scene ${mode}_typical -mode $mode -liberty $::env(TYPICAL_LIBS) -spef routed
   define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_SCENE_LIBS) -spef routed
+  read_sdc $sdc
 }
 set scenes {}
 foreach scene [sta::scenes] {
