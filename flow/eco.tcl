@@ -3,25 +3,28 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
+# parasitics of the routed design
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage_dir/${top}_routed.spef
+read_spef -name routed $stage_dir/${top}_routed.spef
+
 # modes and corners
 # The ECO times both modes of sign-off at both corners in one session, so
-# that the hold repair of shift is held to func setup and hold as well.
+# that the hold repair of shift is held to func setup and hold as well. The
+# scenes and their wires come before each mode's SDC, because the SDC takes
+# the reference register of its port budgets from the clock arrivals of the
+# scenes that exist when it is read.
 foreach lib $::env(FAST_SCENE_LIBS) {
   read_liberty $lib
 }
 foreach {mode sdc} $::env(MODE_SDCS) {
   set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS) -spef routed
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_SCENE_LIBS) -spef routed
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
-  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_SCENE_LIBS)
 }
 set scenes [lmap scene [sta::scenes] {$scene name}]
-
-# parasitics of the routed design
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/${top}_routed.spef
-read_spef $stage_dir/${top}_routed.spef
 
 report_stage_timing
 file rename -force $stage_dir/timing.rpt $stage_dir/timing_before.rpt
