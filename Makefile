@@ -58,6 +58,7 @@ LAST_NETLIST := $(ECO_NETLIST)
 include tools/flow.mk
 include tools/sim.mk
 -include mk/signoff.mk
+include mk/ir.mk
 include mk/vt_recovery.mk
 include mk/views.mk
 
