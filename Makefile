@@ -104,10 +104,11 @@ $(PLACE_PICTURE): $(PLACE_DB) flow/picture.tcl
 	DEF_FILE=$(BUILD)/place/$(TOP).def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 
-# The small copy for the README is scaled down from the full picture, because
-# the layout viewer leaves out cells that are under a pixel wide.
-readme-picture: $(PLACE_PICTURE)
-	magick $(PLACE_PICTURE) -resize 640x -colors 64 doc/images/vsr_placed.png
+# The small copy for the README is scaled down from the full picture of the
+# recovered layout, because the layout viewer leaves out cells that are under
+# a pixel wide.
+readme-picture: $(VT_PICTURE)
+	magick $(VT_PICTURE) -resize 640x -colors 64 doc/images/vsr_routed.png
 
 # The clock tree and routing stages time both corners.
 $(BUILD)/cts/inputs.md5: $(PLACE_DB) FORCE

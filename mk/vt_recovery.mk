@@ -6,6 +6,7 @@ VT_DB := $(VT_BUILD)/$(TOP).odb
 VT_DEF := $(VT_BUILD)/$(TOP).def
 VT_NETLIST := $(VT_BUILD)/$(TOP).v
 VT_GDS := $(VT_BUILD)/$(TOP).gds
+VT_PICTURE := $(VT_BUILD)/$(TOP).png
 VT_MIN_RVT := 35
 VT_SIGNOFF_CONFIG := signoff/$(DESIGN)_vt_recovery.toml
 
@@ -40,6 +41,10 @@ $(VT_DB): $(VT_BUILD)/inputs.md5
 $(VT_GDS): $(VT_DEF) flow/gds.py
 	$(PYTHON) flow/gds.py --def $(VT_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) \
 	  --layer-map $(GDS_LAYER_MAP) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(TOP) --output $@ 2>&1 | tee $(VT_BUILD)/gds.log
+
+$(VT_PICTURE): $(VT_DEF) flow/picture.tcl
+	DEF_FILE=$(VT_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(VT_BUILD)/picture.log
 
 # The Vt mix after recovery, with the specification's least RVT share.
 vt-mix-recovery: $(VT_DB)
