@@ -26,7 +26,7 @@ check-chains: $(PLACE_DB)
 
 vt-mix: $(PLACE_DB)
 	@mkdir -p $(SIGNOFF_OUT)
-	tclsh scripts/vt_mix.tcl $(VT_MIX_ARGS) $(PLACED_DEF) > $(SIGNOFF_OUT)/$(VT_MIX_LOG) 2>&1; \
+	tclsh scripts/vt_mix.tcl $(VT_MIX_ARGS) $(addprefix -lef ,$(CELL_LEFS)) $(PLACED_DEF) > $(SIGNOFF_OUT)/$(VT_MIX_LOG) 2>&1; \
 	  status=$$?; cat $(SIGNOFF_OUT)/$(VT_MIX_LOG); exit $$status
 
 vt-mix-eco: $(ECO_DB)

@@ -49,7 +49,7 @@ $(VT_PICTURE): $(VT_DEF) flow/picture.tcl
 # The Vt mix after recovery, with the specification's least RVT share.
 vt-mix-recovery: $(VT_DB)
 	@mkdir -p $(SIGNOFF_OUT)
-	tclsh scripts/vt_mix.tcl -min-rvt $(VT_MIN_RVT) $(VT_DEF) > $(SIGNOFF_OUT)/vt_mix_recovery.log 2>&1; \
+	tclsh scripts/vt_mix.tcl -min-rvt $(VT_MIN_RVT) $(addprefix -lef ,$(CELL_LEFS)) $(VT_DEF) > $(SIGNOFF_OUT)/vt_mix_recovery.log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_OUT)/vt_mix_recovery.log; exit $$status
 
 # the recovered netlist against the RTL

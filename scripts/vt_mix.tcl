@@ -1,12 +1,16 @@
-set usage "usage: tclsh vt_mix.tcl \[-min-rvt PERCENT\] DEF_OR_NETLIST"
+set usage "usage: tclsh vt_mix.tcl \[-min-rvt PERCENT\] \[-lef CELL_LEF\]... DEF_OR_NETLIST"
 set max_slvt 28.0
 set min_rvt ""
 set file ""
+set lefs {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
     switch -- $word {
         -min-rvt {
             set min_rvt [lindex $argv [incr i]]
+        }
+        -lef {
+            lappend lefs [lindex $argv [incr i]]
         }
         default {
             set file $word
@@ -20,6 +24,26 @@ if {$file eq "" || ![file readable $file]} {
 }
 
 set macros {fakeram_256x128}
+
+# cell sizes, for the area by flavour
+array set size {}
+foreach lef $lefs {
+    if {[catch {open $lef} channel]} {
+        puts "FAIL vt_mix: cannot read $lef"
+        exit 1
+    }
+    set macro ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+            continue
+        }
+        if {$macro ne "" && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+            set size($macro) [expr {$width * $height}]
+            set macro ""
+        }
+    }
+    close $channel
+}
 set skipped {TAPCELL_* FILLER* DECAP*}
 
 # cell of every instance
@@ -72,6 +96,8 @@ if {![llength $masters]} {
 
 # count by flavour
 array set count {R 0 L 0 SL 0}
+array set area {R 0.0 L 0.0 SL 0.0}
+set unsized {}
 set excluded 0
 set unknown {}
 foreach master $masters {
@@ -85,6 +111,13 @@ foreach master $masters {
         incr excluded
     } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
         incr count($flavour)
+        if {[llength $lefs]} {
+            if {[info exists size($master)]} {
+                set area($flavour) [expr {$area($flavour) + $size($master)}]
+            } else {
+                lappend unsized $master
+            }
+        }
     } else {
         lappend unknown $master
     }
@@ -98,11 +131,21 @@ if {$total == 0} {
     puts "FAIL vt_mix: no standard cell in $file"
     exit 1
 }
+if {[llength $unsized]} {
+    puts "FAIL vt_mix: [llength $unsized] cells without a size in the LEFs, such as [lrange [lsort -unique $unsized] 0 4]"
+    exit 1
+}
+set total_area [expr {$area(R) + $area(L) + $area(SL)}]
 
 set failures 0
 foreach {flavour name} {R RVT L LVT SL SLVT} {
     set share($name) [expr {100.0 * $count($flavour) / $total}]
-    puts [format "%-5s %7d cells %5.1f%%" $name $count($flavour) $share($name)]
+    if {[llength $lefs]} {
+        puts [format "%-5s %7d cells %5.1f%%  %9.1f um2 %5.1f%%" $name $count($flavour) $share($name) \
+            $area($flavour) [expr {100.0 * $area($flavour) / $total_area}]]
+    } else {
+        puts [format "%-5s %7d cells %5.1f%%" $name $count($flavour) $share($name)]
+    }
 }
 puts [format "%-5s %7d cells, %d taps, fill cells and macros left out" total $total $excluded]
 
