@@ -61,6 +61,7 @@ include tools/sim.mk
 include mk/ir.mk
 include mk/vt_recovery.mk
 include mk/views.mk
+include mk/check_views.mk
 
 .PHONY: synth floorplan place cts route eco picture readme-picture ir-sources equivalence model-test ci clean FORCE
 
