@@ -20,3 +20,9 @@ vt_recovery_d,7fecf5e,vt_recovery,2.7,0,46.1,,,,92191,Vt recovery on the closing
 flow_g,7fecf5e,eco,8.9,0.0,17.1,0,0,13498.3,92191,first flow on the netlist with the pair mark (70121 cells synthesized); route setup 4.5 ps and hold 20.1 ps; ECO 0 ends left short; insertion 366.6 ps and skew 53.6 ps by the own check; SLVT 20.2/23.0% placed/ECO; util 67.3%; core 265.73 x 170.64 um
 signoff_second,7fecf5e,signoff,3.2,0,12.6,0,0,13498.3,92191,whole sign-off run: FAIL with 27 checks passing; failed record (figures not yet recorded after the RTL change); open IR 3.29% VDD 4.19% VSS; setup func SS +3.2 ps; hold shift FF +12.6 ps; DRC clean in 101 of 504 windows; power 109.5 mW; leakage 1.80 mW
 vt_recovery_signoff,f47328e,vt_recovery,2.7,0,15.3,0,0,13498.3,92191,Vt recovery on the flow_g ECO database; whole sign-off of the level: OPEN with 28 checks passing, only IR open (3.28% VDD 4.16% VSS); 21229 cells resized; RVT/LVT/SLVT 74.9/16.7/8.4%; leakage TT 1.678 mW (1.801 closed)
+t1a,c278370,cts,,,,,,,,bank clock gates in the RTL with the clock script unchanged; every gate drove nothing because the script hung the macro pins on the free tree; sign-off run stopped; working tree had uncommitted flow files
+t1b,c278370,cts,,,,,,,,gates taken off the clock before the tree and tapped after it at ICGx1; banks clocked at 447 to 470 ps against a register mean of 327 ps; stopped at the clock tree; working tree had uncommitted flow files
+t1d,c278370,eco,-0.2,-0.2,16.4,0,0,,88710,gates at ICGx4 beside each bank's clock pin; ECO left the s_vol_tuser to s_vol_tready feedthrough at -0.2 ps with SLVT allowed and with a lighter area weight in its setup repair (both taken out again); sign-off --only: setup func SS +9.2 ps; hold shift FF +10.3 ps; equiv pass; power 68.7 mW; IR 1.67% VDD 1.54% VSS; working tree had uncommitted flow files
+t1e,147f5bb,eco,1.7,0.0,16.2,0,0,,,ECO reads its wires and defines its scenes before each mode's SDC; feedthrough +7.8 ps on the routed database (+1.3 before); ECO ends at +1.7 ps setup (m_blend_tready) and +16.2 ps hold; Vt recovery on it: RVT/LVT/SLVT 74.0/16.9/9.1%; leakage TT 1.677 mW in the flow's report; recovered netlist equivalent to the RTL
+signoff_closing,e00423b,signoff,3.4,0,13.9,0,0,13291.0,88589,make signoff SIGNOFF_FLAGS=--record from a clean checkout of e00423b with build/ linked to an empty folder; vsr SIGNOFF PASS (28 passed); setup func SS +3.4 ps (m_blend_tready to u_blender.fill); hold FF +13.9 ps; IR 1.67% VDD 1.54% VSS; power 68.7 mW; leakage TT 1.803 mW; 66671 cells synthesized; util 66.9%
+vt_recovery_closing,e00423b,vt_recovery,3.2,0,13.9,0,0,13291.0,88589,same make signoff; vsr_vt_recovery SIGNOFF PASS (29 passed, frozen included); 19111 cells resized, none moved; RVT/LVT/SLVT 74.0/16.9/9.1% of cells and 71.4/18.0/10.6% of area; leakage TT 1.684 mW (standard cells 0.137 mW, SRAMs 1.547 mW); IR 1.66% VDD 1.53% VSS
