@@ -1036,21 +1036,15 @@ to clear that net's stacks one row away. Over the macros the M8 straps follow
 the M4 supply pins, which repeat every 0.768 um. Cuts are placed at a pitch of
 0.114 um.
 
-For IR analysis each macro draws 2 mW (24 mW for the twelve), and the
-standard cells draw the power of the testbench workload. The block is fed at
-points on its M9 straps on a 40 um grid, which stands for the chip grid above.
-The static drop must stay within 3% on each rail, which is 18.9 mV at 0.63 V.
-The drop of the chip grid down to those points adds to it and is budgeted at
-chip level.
-
-Sign-off adds the 2 mW of each macro to the power that the macro's Liberty
-view gives, about 3.9 mW a bank on the workload, nearly all of it on the
-clock pin, so that each bank draws 5.9 mW in its drop analysis. On the grid
-above, sign-off then reads 3.29% on VDD and 4.19% on VSS, worst at the M4
-pins of ``u_mbank_10`` and ``u_mbank_00`` (run record Second sign-off run).
-With 2 mW a bank, the flow's own analysis of this grid on an earlier layout
-reads 1.50% and 1.71% (run record Closure of the first sign-off misses). The drop is therefore not within the limit as sign-off
-reads it, and is listed as open.
+For IR analysis each macro draws 2 mW on top of the power that its Liberty
+view gives, and the standard cells draw the power of the testbench workload.
+Each macro's clock passes a gate on its access enable, so its clock power is
+drawn only in access cycles (0.32 to 0.65 mW a bank on the workload). The
+chip feeds each rail on its M9 straps at one 40 um grid of points centred on
+the die, 7 columns by 5 rows, each point on the nearest strap of its own net.
+The static drop must stay within 3% on each rail. The drop of the chip grid
+down to those points adds to it and is budgeted at chip level. The closing
+run reads 1.67% on VDD and 1.54% on VSS (run record Closing sign-off run).
 
 
 Clock tree
