@@ -12,17 +12,19 @@ signoff_first,a3f5e25,signoff,2.6,0,-69.6,0,1,13481,91471,whole sign-off run: FA
 close_a,78f8a47,route,-13.5,-890.4,19.4,0,0,13405.9,89645,every input buffered at placement; signals routed from M2; first power grid; all 31 failing registers are scan_en into clk_reg under the flow constraints; working tree had uncommitted flow files
 close_b,78f8a47,route,3.5,0.0,17.3,0,55124,13347.9,89155,M9 straps 0.46 um at 1.2 um and M8 0.40 um (0.48 over the banks); scan_en setup into clk_reg false in the flow constraints; 55124 V8 cut spacing markers where four-column M8-M9 arrays stood beside the rail stacks' cuts; working tree had uncommitted flow files
 close_c,78f8a47,route,3.5,0.0,17.3,0,0,13347.9,89155,M8-M9 arrays kept to three by three cuts; insertion 343.9 ps and spread 30.0 ps at slow; SLVT 23.4%; util 67.5%; working tree had uncommitted flow files
-close_c,78f8a47,eco,3.8,0.0,17.3,0,0,13361.9,89340,ECO on the routed database in func and shift at both corners with sign-off's constraints; setup func SS 3.8 ps; hold worst over four scenes 17.3 ps (shift SS -46.7 before); 185 hold buffers; sign-off --only runs on it: setup func SS +12.5 ps, hold shift SS +39.2 TT +25.1 FF +15.7 ps, port buffers pass, IR 3.20% VDD 3.88% VSS, no DRC marker beyond stock rules in 98 of 486 windows, routing and LVS pass; working tree had uncommitted flow files
+close_c,78f8a47,eco,3.8,0.0,17.3,0,0,13361.9,89340,"ECO on the routed database in func and shift at both corners with sign-off's constraints; setup func SS 3.8 ps; hold worst over four scenes 17.3 ps (shift SS -46.7 before); 185 hold buffers; sign-off --only runs on it: setup func SS +12.5 ps, hold shift SS +39.2 TT +25.1 FF +15.7 ps, port buffers pass, IR 3.20% VDD 3.88% VSS, no DRC marker beyond stock rules in 98 of 486 windows, routing and LVS pass; working tree had uncommitted flow files"
 vt_recovery_a,78f8a47,vt_recovery,2.1,0,-72.0,,,13481.4,91471,Vt recovery on route_f with registers swapped too; sign-off slack SS setup and shift SS hold; RVT/LVT/SLVT 74.2/17.1/8.7%; leakage TT 1.667 mW (1.829 before); shift hold 2.4 ps worse by a moved port reference; working tree had uncommitted flow files
 vt_recovery_b,78f8a47,vt_recovery,2.1,0,-69.6,,,13481.4,91471,Vt recovery with cells on clock nets kept; sign-off func SS setup 2.1 ps and hold func FF 11.8 ps; shift hold as before; RVT/LVT/SLVT 73.7/17.0/9.3%; leakage TT 1.690 mW; 21044 cells changed; frozen and lvs pass; working tree had uncommitted flow files
 vt_recovery_c,78f8a47,vt_recovery,-0.15,-0.2,,,,13481.4,91471,restoring around paths under 5 ps took 546 cells back and the stage stopped on its own check (flow session func SS -0.15 ps against -0.06 before); not taken; working tree had uncommitted flow files
 vt_recovery_d,7fecf5e,vt_recovery,2.7,0,46.1,,,,92191,Vt recovery on the closing ECO database of flow_g; sign-off func SS setup 2.7 ps (3.2 before) and every hold met; RVT/LVT/SLVT 74.9/16.7/8.4%; leakage TT 1.678 mW; 21229 cells changed; frozen slack power pass; working tree had uncommitted flow files
 flow_g,7fecf5e,eco,8.9,0.0,17.1,0,0,13498.3,92191,first flow on the netlist with the pair mark (70121 cells synthesized); route setup 4.5 ps and hold 20.1 ps; ECO 0 ends left short; insertion 366.6 ps and skew 53.6 ps by the own check; SLVT 20.2/23.0% placed/ECO; util 67.3%; core 265.73 x 170.64 um
 signoff_second,7fecf5e,signoff,3.2,0,12.6,0,0,13498.3,92191,whole sign-off run: FAIL with 27 checks passing; failed record (figures not yet recorded after the RTL change); open IR 3.29% VDD 4.19% VSS; setup func SS +3.2 ps; hold shift FF +12.6 ps; DRC clean in 101 of 504 windows; power 109.5 mW; leakage 1.80 mW
-vt_recovery_signoff,f47328e,vt_recovery,2.7,0,15.3,0,0,13498.3,92191,Vt recovery on the flow_g ECO database; whole sign-off of the level: OPEN with 28 checks passing, only IR open (3.28% VDD 4.16% VSS); 21229 cells resized; RVT/LVT/SLVT 74.9/16.7/8.4%; leakage TT 1.678 mW (1.801 closed)
+vt_recovery_signoff,f47328e,vt_recovery,2.7,0,15.3,0,0,13498.3,92191,"Vt recovery on the flow_g ECO database; whole sign-off of the level: OPEN with 28 checks passing, only IR open (3.28% VDD 4.16% VSS); 21229 cells resized; RVT/LVT/SLVT 74.9/16.7/8.4%; leakage TT 1.678 mW (1.801 closed)"
 t1a,c278370,cts,,,,,,,,bank clock gates in the RTL with the clock script unchanged; every gate drove nothing because the script hung the macro pins on the free tree; sign-off run stopped; working tree had uncommitted flow files
 t1b,c278370,cts,,,,,,,,gates taken off the clock before the tree and tapped after it at ICGx1; banks clocked at 447 to 470 ps against a register mean of 327 ps; stopped at the clock tree; working tree had uncommitted flow files
 t1d,c278370,eco,-0.2,-0.2,16.4,0,0,,88710,gates at ICGx4 beside each bank's clock pin; ECO left the s_vol_tuser to s_vol_tready feedthrough at -0.2 ps with SLVT allowed and with a lighter area weight in its setup repair (both taken out again); sign-off --only: setup func SS +9.2 ps; hold shift FF +10.3 ps; equiv pass; power 68.7 mW; IR 1.67% VDD 1.54% VSS; working tree had uncommitted flow files
 t1e,147f5bb,eco,1.7,0.0,16.2,0,0,,,ECO reads its wires and defines its scenes before each mode's SDC; feedthrough +7.8 ps on the routed database (+1.3 before); ECO ends at +1.7 ps setup (m_blend_tready) and +16.2 ps hold; Vt recovery on it: RVT/LVT/SLVT 74.0/16.9/9.1%; leakage TT 1.677 mW in the flow's report; recovered netlist equivalent to the RTL
 signoff_closing,e00423b,signoff,3.4,0,13.9,0,0,13291.0,88589,make signoff SIGNOFF_FLAGS=--record from a clean checkout of e00423b with build/ linked to an empty folder; vsr SIGNOFF PASS (28 passed); setup func SS +3.4 ps (m_blend_tready to u_blender.fill); hold FF +13.9 ps; IR 1.67% VDD 1.54% VSS; power 68.7 mW; leakage TT 1.803 mW; 66671 cells synthesized; util 66.9%
-vt_recovery_closing,e00423b,vt_recovery,3.2,0,13.9,0,0,13291.0,88589,same make signoff; vsr_vt_recovery SIGNOFF PASS (29 passed, frozen included); 19111 cells resized, none moved; RVT/LVT/SLVT 74.0/16.9/9.1% of cells and 71.4/18.0/10.6% of area; leakage TT 1.684 mW (standard cells 0.137 mW, SRAMs 1.547 mW); IR 1.66% VDD 1.53% VSS
+vt_recovery_closing,e00423b,vt_recovery,3.2,0,13.9,0,0,13291.0,88589,"same make signoff; vsr_vt_recovery SIGNOFF PASS (29 passed, frozen included); 19111 cells resized, none moved; RVT/LVT/SLVT 74.0/16.9/9.1% of cells and 71.4/18.0/10.6% of area; leakage TT 1.684 mW (standard cells 0.137 mW, SRAMs 1.547 mW); IR 1.66% VDD 1.53% VSS"
+signoff_release,ddae562,signoff,3.4,0,13.9,0,0,13291.0,88589,release run: make signoff SIGNOFF_FLAGS=--release from a clean checkout of ddae562 with build/ linked to an empty folder; vsr SIGNOFF PASS (29 passed with record); setup func SS +3.4 ps (m_blend_tready to u_blender.fill); hold FF +13.9 ps; IR 1.67% VDD 1.54% VSS; power 68.7 mW; leakage TT 1.803 mW (standard cells 0.257 mW; SRAMs 1.547 mW); 66671 cells synthesized; util 66.9%; figures equal to signoff_closing
+vt_recovery_release,ddae562,vt_recovery,3.2,0,13.9,0,0,13291.0,88589,same release make signoff; vsr_vt_recovery SIGNOFF PASS (30 passed with frozen and record); 19111 cells resized none moved; RVT/LVT/SLVT 74.0/16.9/9.1% of cells and 71.4/18.0/10.6% of area; leakage TT 1.684 mW (standard cells 0.137 mW; SRAMs 1.547 mW); IR 1.66% VDD 1.53% VSS; power 67.9 mW

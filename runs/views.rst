@@ -258,3 +258,58 @@ Not checked
   Makefile that includes ``mk/views.mk`` and ``mk/check_views.mk`` after
   ``mk/vt_recovery.mk``, and with ``-o`` on the snapshot copies, so that
   nothing was rebuilt.
+
+Results on the release build
+----------------------------
+
+In the checkout of the release run (commit ddae562, run record Release
+sign-off run), ``make views`` and ``make views-closed`` wrote both sets from
+that build's databases, and ``make check-views``, ``make
+check-views-closed`` and ``make check-views-faults`` then ran on them, at
+four threads, held to the sign-off runs ``build/signoff/vt_recovery`` and
+``build/signoff/full`` of the same build. All five checks passed at both
+levels, and each of the eight damaged copies was rejected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Recovered views
+     - Closed views
+   * - LEF
+     - 270.054 x 174.96 um; 511 pins in the LEF and the DEF; 15 obstructions
+       on the 15 occupied routing and implant layers
+     - the same
+   * - Liberty
+     - 509 ports and their related clocks in both views; 26 sampled items
+       a corner; largest difference 8.4 ps at SS (hold of ``s_vol_tvalid``,
+       pessimistic, allowed 9.9 ps) and 3.9 ps at FF (setup of
+       ``s_vol_tlast``, allowed 4.1 ps); 1,000 delays SS above FF
+     - largest difference 6.2 ps at SS (hold of ``s_desc_data[17]``,
+       pessimistic, allowed 11.4 ps) and 3.5 ps at FF; 1,000 delays SS
+       above FF
+   * - Netlist
+     - proved equivalent to the RTL of ddae562
+     - proved equivalent to the RTL of ddae562
+   * - GDS
+     - outline equal to the LEF's; 572,023 DEF components and GDS instances
+       of 260 masters, the 12 ``fakeram_256x128`` among them as empty cells
+     - the same outline and count, 245 masters
+   * - SDC
+     - ``func`` (2 clocks) and ``shift`` (1 clock) read without a warning;
+       262 inputs and 247 outputs
+     - the same
+
+The least margin to the tolerance is 0.0 ps at the printed precision at
+FF, on the rising setup of ``m_blend_tready`` in both sets (view -14.9 ps,
+sign-off -16.2 ps, allowed 1.3 ps). The view is the pessimistic one there,
+so the further 1% of the period (7.1 ps) would have been allowed had the
+difference been larger; the next least margin is 0.1 ps on the falling
+early output delay of ``m_blend_tvalid`` at FF, where the view is 1.4 ps
+early, which is also the pessimistic side for hold at the chip.
+
+Before the release run, the Liberty checks of both sets and ``make
+check-views-faults`` also ran on the closing run's build (views built in a
+checkout of 65fd000, whose stage inputs are those of e00423b), which the
+closing record left out. All passed, with the same largest differences and
+margins as in the table above.
