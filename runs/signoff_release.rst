@@ -117,3 +117,10 @@ After the run, ``make views`` and ``make views-closed`` wrote the views from
 this build's databases, and ``make check-views``, ``make
 check-views-closed`` and ``make check-views-faults`` ran on them in the same
 checkout (run record Hand-off views, section Results on the release build).
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran in a second clean clone of ddae562 with an empty HOME,
+beside the view checks above, and ended ``ci: 17 passed, 0 failed`` after
+41 minutes.
