@@ -1,31 +1,31 @@
-.. figures of the closing run
+.. figures of the release run (make signoff SIGNOFF_FLAGS=--release, clean checkout of ddae562)
 
-.. |latency_ss| replace:: 298.5 ps (run ``signoff_closing``)
-.. |skew_ss| replace:: 29.0 ps (run ``signoff_closing``)
-.. |insertion_ss| replace:: 333.7 ps (run ``signoff_closing``, own clock check)
-.. |spread_ss| replace:: 40.5 ps (run ``signoff_closing``, own clock check)
-.. |latency_reg_ss| replace:: 137.8 ps (run ``signoff_closing``)
-.. |ir_vdd| replace:: 1.67% (run ``signoff_closing``; 1.66% after recovery)
-.. |ir_vss| replace:: 1.54% (run ``signoff_closing``; 1.53% after recovery)
-.. |bank_power| replace:: 0.32 to 0.65 mW (run ``signoff_closing``)
-.. |power_tt| replace:: 68.7 mW (run ``signoff_closing``)
-.. |power_sram| replace:: 30.8 mW (run ``signoff_closing``)
-.. |leakage_closed| replace:: 1.803 mW, 0.257 mW of it standard cells (run ``signoff_closing``)
-.. |leakage_recovered| replace:: 1.684 mW, 0.137 mW of it standard cells (run ``vt_recovery_closing``)
-.. |leakage_sram| replace:: 1.547 mW (run ``signoff_closing``)
-.. |vt_closed| replace:: 60.4% / 16.8% / 22.8% of cells (run ``signoff_closing``)
-.. |vt_recovered| replace:: 74.0% / 16.9% / 9.1% of cells, 71.4% / 18.0% / 10.6% of area (run ``vt_recovery_closing``)
-.. |cells_synth| replace:: 66,671 (run ``signoff_closing``)
-.. |cells_placed| replace:: 88,589 (run ``signoff_closing``)
-.. |utilization| replace:: 66.9% (run ``signoff_closing``)
-.. |chain_flops| replace:: 961 to 962 flops (run ``signoff_closing``)
-.. |setup_closed| replace:: +3.4 ps (run ``signoff_closing``)
-.. |hold_closed| replace:: +13.9 ps at FF (run ``signoff_closing``)
-.. |setup_recovered| replace:: +3.2 ps (run ``vt_recovery_closing``)
-.. |hold_recovered| replace:: +13.9 ps at FF (run ``vt_recovery_closing``)
-.. |status_closed| replace:: SIGNOFF PASS (run ``signoff_closing``)
-.. |views_result| replace:: On the databases of the closing run the LEF, GDS, SDC and netlist checks passed at both levels; the Liberty checks and the damaged copies ran on the layout of 7fecf5e only (run record Hand-off views).
-.. |status_recovered| replace:: SIGNOFF PASS (run ``vt_recovery_closing``)
+.. |latency_ss| replace:: 298.5 ps (run ``signoff_release``)
+.. |skew_ss| replace:: 29.0 ps (run ``signoff_release``)
+.. |insertion_ss| replace:: 333.7 ps (run ``signoff_release``, own clock check)
+.. |spread_ss| replace:: 40.5 ps (run ``signoff_release``, own clock check)
+.. |latency_reg_ss| replace:: 137.8 ps (run ``signoff_release``)
+.. |ir_vdd| replace:: 1.67% (run ``signoff_release``; 1.66% after recovery)
+.. |ir_vss| replace:: 1.54% (run ``signoff_release``; 1.53% after recovery)
+.. |bank_power| replace:: 0.32 to 0.65 mW (run ``signoff_release``)
+.. |power_tt| replace:: 68.7 mW (run ``signoff_release``)
+.. |power_sram| replace:: 30.8 mW (run ``signoff_release``)
+.. |leakage_closed| replace:: 1.803 mW, 0.257 mW of it standard cells (run ``signoff_release``)
+.. |leakage_recovered| replace:: 1.684 mW, 0.137 mW of it standard cells (run ``vt_recovery_release``)
+.. |leakage_sram| replace:: 1.547 mW (run ``signoff_release``)
+.. |vt_closed| replace:: 60.4% / 16.8% / 22.8% of cells (run ``signoff_release``)
+.. |vt_recovered| replace:: 74.0% / 16.9% / 9.1% of cells, 71.4% / 18.0% / 10.6% of area (run ``vt_recovery_release``)
+.. |cells_synth| replace:: 66,671 (run ``signoff_release``)
+.. |cells_placed| replace:: 88,589 (run ``signoff_release``)
+.. |utilization| replace:: 66.9% (run ``signoff_release``)
+.. |chain_flops| replace:: 961 to 962 flops (run ``signoff_release``)
+.. |setup_closed| replace:: +3.4 ps (run ``signoff_release``)
+.. |hold_closed| replace:: +13.9 ps at FF (run ``signoff_release``)
+.. |setup_recovered| replace:: +3.2 ps (run ``vt_recovery_release``)
+.. |hold_recovered| replace:: +13.9 ps at FF (run ``vt_recovery_release``)
+.. |status_closed| replace:: SIGNOFF PASS (run ``signoff_release``)
+.. |views_result| replace:: On the databases of the release run the five checks passed at both levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build).
+.. |status_recovered| replace:: SIGNOFF PASS (run ``vt_recovery_release``)
 
 LUZERN-VSR integration notes
 ============================

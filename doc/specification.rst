@@ -1039,12 +1039,13 @@ the M4 supply pins, which repeat every 0.768 um. Cuts are placed at a pitch of
 For IR analysis each macro draws 2 mW on top of the power that its Liberty
 view gives, and the standard cells draw the power of the testbench workload.
 Each macro's clock passes a gate on its access enable, so its clock power is
-drawn only in access cycles (0.32 to 0.65 mW a bank on the workload). The
+drawn only in access cycles (0.32 to 0.65 mW a bank on the workload, in the
+release sign-off run). The
 chip feeds each rail on its M9 straps at one 40 um grid of points centred on
 the die, 7 columns by 5 rows, each point on the nearest strap of its own net.
 The static drop must stay within 3% on each rail. The drop of the chip grid
-down to those points adds to it and is budgeted at chip level. The closing
-run reads 1.67% on VDD and 1.54% on VSS (run record Closing sign-off run).
+down to those points adds to it and is budgeted at chip level. The release
+run reads 1.67% on VDD and 1.54% on VSS (run record Release sign-off run).
 
 
 Clock tree
