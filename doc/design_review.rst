@@ -308,3 +308,93 @@ written.
        values of the RTL as free.
      - The equivalence check of the two-lane synthesized netlist, run in CI
        after the flow
+
+
+Review of the lost-mark change
+------------------------------
+
+The rule of release 1.1 for a pair whose mark was lost (specification,
+section Errors and special data, Lost mark) changes the function, so it was
+reviewed in the same way before its layout ECO. The rule, its cases and the
+RTL change were worked through step by step, each case as a simulation of
+the changed RTL. Every case of the specification's list held. The findings
+below concern the limits that the rule states and the documents of release
+1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - A lost pair is taken in full before its descriptor is accepted, for
+       example while the core is still busy, and a core reset follows. The
+       reset clears the pending count but drops no descriptor, since none
+       was accepted. After the reset the descriptor takes the next marked
+       pair, and every later descriptor is out of step.
+     - medium
+     - None in the RTL. A core reset clears every control register of the
+       core, the count included. The specification lists the case among
+       those that cannot be recovered.
+     - ``test=lost_mark``: a core reset in the first cycle after a lost pair
+       ends, with no descriptor waiting, then a good pair whose record is
+       checked
+   * - L2
+     - The pair before a lost pair ends its fixed slab without
+       ``s_vol_tlast``, or unmarked beats without ``s_vol_tlast`` come
+       between the pairs. The lost pair's moving slab then joins the
+       earlier beats in one segment of more than 2,304 beats, and the pair
+       is not recognized.
+     - low
+     - None. A segment that starts anywhere but after a slab end, a mark or
+       a reset cannot be told from the rest of an earlier pair. Listed among
+       the cases that cannot be recovered.
+     - ``test=lost_mark``: a lost mark after a fixed slab without
+       ``s_vol_tlast``, whose expected records show the descriptor taking
+       the next marked pair
+   * - L3
+     - Release 1.0's documents and bench no longer hold for the changed
+       RTL. ``s_vol_tready`` is 0 for a marked beat while a lost pair is
+       pending, the record has flag bit 6, ``STATUS`` bit 11, the status
+       word 84 bits and ``ID`` version 0x02, and the latency of a retired
+       descriptor's record was not given. The released bench fails on the
+       changed RTL, only at its read of ``ID``.
+     - low
+     - The specification and the interface describe release 1.1 and say
+       where release 1.0 differs. The bench of the ECO level expects version
+       0x02, the sticky bit and its clear field, and checks the record of a
+       retired descriptor to the cycle.
+     - ``test=registers`` and ``test=lost_mark`` of the ECO level's bench;
+       the released bench still passes on the released RTL
+   * - L4
+     - Sixteen lost pairs arrive while no descriptor can be accepted. The
+       count holds at 15, the sixteenth descriptor takes the next marked
+       pair, and no register shows it.
+     - low
+     - None. Fifteen pending pairs take more than 46,000 cycles of lost
+       data with no descriptor, which is longer than a whole pair with
+       eight iterations. Listed among the cases that cannot be recovered.
+     - ``test=lost_mark``: sixteen lost pairs with ``CTRL.enable`` at 0,
+       then fifteen retired descriptors and two good pairs in step
+   * - L5
+     - The pending count is kept through a reset of the register domain and
+       while ``CTRL.enable`` is 0, so lost pairs that pass while the block is
+       disabled retire the next descriptors once it is enabled.
+     - low
+     - None. Pairs keep their order whether or not descriptors can be
+       accepted, so the next descriptors are the ones that those pairs
+       belong to.
+     - ``test=lost_mark``, the sixteen-pair case
+   * - L6
+     - A core reset leaves exactly 2,304 unmarked beats ahead of a slab end,
+       for example inside the rest of a long slab, and an unmarked segment
+       of 768 beats follows. The two are taken for a lost pair, and a
+       descriptor that would have met its own pair is retired.
+     - low
+     - None. Listed in the specification. The case was worked through the
+       rule but not simulated.
+     - Not covered by a test

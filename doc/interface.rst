@@ -14,6 +14,12 @@ The arithmetic behind the blended voxels and the record values is given in
 the LUZERN-VSR specification, sections Search and Blend. The testbench takes
 the expected values for its cases from the reference model.
 
+This interface is that of release 1.1, the level ``vsr_eco1``. Release 1.0,
+the levels ``vsr`` and ``vsr_vt_recovery``, has the same ports and timing. It
+differs in the handling of a pair whose mark is lost (sections Volume stream
+and Result record), in record flag bit 6 and ``STATUS`` bit 11, which it
+lacks, and in the ``ID`` version, which reads 0x01.
+
 
 Ports
 -----
@@ -347,7 +353,9 @@ holds voxel x.
 A marked beat (``s_vol_tuser`` at 1) is taken only as the first beat of a
 pair whose descriptor has been accepted. From edge E + 2 after the acceptance
 at edge E (see Latencies) until that beat, ``s_vol_tready`` is 1, and unmarked
-beats are taken and discarded. At all other times while the core domain is out of reset,
+beats are taken and discarded. The one exception is a descriptor that meets a
+pending lost pair (see below), which is retired and takes no marked beat. At
+all other times while the core domain is out of reset,
 ``s_vol_tready`` is the inverse of ``s_vol_tuser`` in the same cycle. A marked
 beat is then held back, and an unmarked beat is taken. Unmarked beats taken
 between pairs are discarded, so the block takes one beat in every cycle in
@@ -373,10 +381,41 @@ slab therefore cost only the pair concerned. Outcomes are given under Result
 record.
 
 The mark is the only way in which the block finds a pair's first beat. If the
-mark of a pair is lost, its beats are discarded, and the waiting descriptor
-takes the beats of the next marked pair, so every later record belongs to the
-descriptor before it. A pair whose beats stop before its beat counts, without
+mark of a pair is lost, its beats are taken and discarded like any unmarked
+beats. The block then recognizes the pair by its framing and retires its
+descriptor. The accepted beats are divided into segments. A beat with
+``s_vol_tlast`` ends a segment, and a taken marked beat or a core reset starts
+a new one. Every taken beat counts, whether it is written or discarded. An
+unmarked segment of exactly 2,304 beats ending with ``s_vol_tlast``, followed
+directly by an unmarked segment of exactly 768 beats ending with
+``s_vol_tlast``, is a lost pair. It is counted when the beat that ends it is
+taken. At most 15 lost pairs are held pending, and one found while 15 are
+pending is not counted.
+
+While a lost pair is pending, a descriptor that waits for its marked beat is
+retired, and the pending count drops by one. The descriptor loads nothing and
+its record follows at once (see Latencies and Result record). A marked beat
+offered meanwhile is held back, with ``s_vol_tready`` at 0, and waits for the
+next descriptor. Because descriptors are accepted one at a time and pairs
+arrive in descriptor order, a lost pair found while an earlier pair is still
+running retires the next descriptor when it is accepted. A descriptor
+accepted before or in the middle of its lost pair waits and is retired when
+the pair's last beat has been taken.
+
+Some faults are not recovered. A lost mark on a pair that also has a framing
+fault, or on a pair whose first beat does not directly follow a beat with
+``s_vol_tlast`` or a core reset, is not recognized, and neither is a lost pair
+beyond the fifteenth pending. The waiting descriptor then takes the beats of
+the next marked pair, and every later record belongs to the descriptor before
+it until a core reset. Unmarked data with the shape of a pair that belongs to
+no descriptor retires a descriptor that would have met its own pair, and so
+can the beats left after a core reset if exactly 2,304 of them precede a slab
+end. A pair whose beats stop before its beat counts, without
 ``s_vol_tlast``, waits for more beats until the next mark arrives.
+
+In release 1.0 a pair whose mark is lost is discarded and no descriptor is
+retired. The waiting descriptor takes the beats of the next marked pair, so
+every later record belongs to the descriptor before it until a core reset.
 
 
 Blended stream
@@ -403,8 +442,9 @@ Every accepted descriptor yields one record of four words on ``m_res_data``,
 sent in order, with ``m_res_last`` at 1 on the fourth word only.
 ``m_res_valid`` may be 0 between words. For a pair with blended beats, the
 first word is offered only after the last blended beat has been taken. For a
-pair with a seam or framing error, it is offered once the pair's load is over
-(see Volume stream).
+pair with a seam or framing error, it is offered once the pair's load is over,
+and for a descriptor retired for a lost mark once it is retired (see Volume
+stream).
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +473,8 @@ pair with a seam or framing error, it is offered once the pair's load is over
    * - 0
      - 35:32
      - iterations
-     - Search iterations run, 1 to 8, or 0 for an error pair
+     - Search iterations run, 1 to 8, or 0 for an error pair or a retired
+       descriptor
    * - 0
      - 39:36
      -
@@ -493,7 +534,10 @@ pair with a seam or framing error, it is offered once the pair's load is over
    * - 5
      - limit
      - The search stopped after its eighth iteration
-   * - 7:6
+   * - 6
+     - lost_mark
+     - The descriptor was retired for a lost pair (section Volume stream)
+   * - 7
      -
      - Always 0
 
@@ -526,9 +570,16 @@ pair with a seam or framing error, it is offered once the pair's load is over
      - 0
      - 0
      - 0, and den_f 0
+   * - Lost mark
+     - lost_mark, and seam_error if the seam is 3
+     - 0
+     - 0
+     - 0, and den_f 0
 
-The seam error can occur with either framing flag. The framing flags exclude
-each other, because the first framing error ends the pair. Bits 3 to 5 are never set with bits 0 to 2.
+The seam error can occur with either framing flag or with lost_mark. The
+framing flags and lost_mark exclude each other, because the first framing
+error ends the pair and a retired descriptor loads nothing. Bits 3 to 5 are
+never set with bits 0 to 2 or bit 6. In release 1.0 bit 6 is always 0.
 The flag unranked can only arise in the first iteration, because from the
 second iteration on the center is the previous winner and is ranked again.
 
@@ -555,6 +606,15 @@ begins at that edge.
      - From E on, ``s_vol_tready`` is the inverse of ``s_vol_tuser``
    * - Same edge, in a pair with a seam or framing error
      - ``m_res_valid`` rises with the first record word at E + 4
+   * - Beat that ends a lost pair while a descriptor waits for its marked
+       beat
+     - The descriptor is retired. From E on, ``s_vol_tready`` is the inverse
+       of ``s_vol_tuser``, and ``m_res_valid`` rises with the first record
+       word at E + 5
+   * - Descriptor, while a lost pair is pending
+     - ``s_desc_ready`` falls at E and the descriptor is retired.
+       ``s_vol_tready`` stays the inverse of ``s_vol_tuser``, and
+       ``m_res_valid`` rises with the first record word at E + 7
    * - Last blended beat
      - ``m_res_valid`` rises with the first record word at E + 3
    * - Fourth record word
@@ -619,7 +679,7 @@ Registers
    * - 0x00
      - ``ID``
      - read only
-     - 0x5652_01LL
+     - 0x5652_02LL
      - Identification and ``LANES``
    * - 0x04
      - ``CTRL``
@@ -628,7 +688,7 @@ Registers
      - Enable
    * - 0x08
      - ``STATUS``
-     - read only, bits 10:8 write 1 to clear
+     - read only, bits 11:8 write 1 to clear
      - 0x0000_0000
      - Busy, ready, sticky error bits
    * - 0x0C
@@ -662,9 +722,10 @@ Registers
      - 0x0000_0100
      - Weight ramp of seam 2
 
-LL is ``LANES``, so ``ID`` reads 0x5652_0102 as built at two lanes and
-0x5652_0104 at four. Writes to read-only registers and fields are ignored.
-Bits not listed below read 0.
+LL is ``LANES``, so ``ID`` reads 0x5652_0202 as built at two lanes and
+0x5652_0204 at four. At the release 1.0 levels it reads 0x5652_0102 and
+0x5652_0104, and ``STATUS`` bit 11 reads 0 and ignores writes. Writes to
+read-only registers and fields are ignored. Bits not listed below read 0.
 
 .. list-table::
    :header-rows: 1
@@ -680,8 +741,8 @@ Bits not listed below read 0.
      - Block identifier
    * - ``ID``
      - 15:8
-     - 0x01
-     - Version
+     - 0x02
+     - Version, 0x01 at the release 1.0 levels
    * - ``ID``
      - 7:0
      - lanes
@@ -710,6 +771,10 @@ Bits not listed below read 0.
      - 10
      - long slab
      - Sticky, a record with flag long_slab was taken
+   * - ``STATUS``
+     - 11
+     - lost mark
+     - Sticky, a record with flag lost_mark was taken
    * - ``PAIRS``
      - 31:0
      - pairs
@@ -738,7 +803,7 @@ Bits not listed below read 0.
    * - ``LAST_FLAGS``
      - 7:0
      - flags
-     - Of the last record taken
+     - Of the last record taken, lost_mark in bit 6
    * - ``LAST_FLAGS``
      - 9:8
      - seam
@@ -827,7 +892,10 @@ From the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises (the
 fifth if the pin is sampled late), ``s_vol_tready`` follows the rules of
 section Volume stream. The remaining beats of the dropped pair carry no mark,
 so they are taken and discarded, and the next marked beat waits for a
-descriptor.
+descriptor. The reset also clears the pending lost pairs and starts a new
+segment of the volume stream (section Volume stream). The remainder of a
+pair cut by the reset is therefore not counted as a lost pair, unless exactly
+2,304 unmarked beats of it precede a slab end.
 
 From 5 ``clk_reg`` cycles after ``rst_core_n`` falls, ``STATUS.busy``,
 ``PAIRS``, ``LAST`` and ``LAST_FLAGS`` read 0, and they stay 0 after the reset
@@ -885,6 +953,17 @@ Ordering and conflicts
    * - Marked beat during a pair's load
      - The pair ends with a framing error (short slab) and the marked beat
        opens the next pair.
+   * - Descriptor and lost pair
+     - The descriptor is retired for the oldest lost pair that has not yet
+       retired one, whether that pair ended before the acceptance or ends
+       while the descriptor waits. A marked beat offered meanwhile is held
+       back and opens the pair of the next descriptor.
+   * - Lost pair while a record waits on ``m_res_ready``
+     - The lost pair is counted, and the next descriptor is retired once
+       it is accepted after the record's fourth word has been taken.
+   * - Lost pair found in the cycle of a retire
+     - The count is unchanged, because the retire uses one lost pair and
+       the new one is added. The new one retires the next descriptor.
    * - ``CTRL.enable`` cleared during a pair
      - The pair finishes and its record is sent. The next descriptor waits
        until ``CTRL.enable`` is 1 again.

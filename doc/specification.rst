@@ -16,6 +16,13 @@ parameter ``LANES`` sets the size. It may be 2 or 4, and the block is built
 with ``LANES`` = 2 (section Floorplan, Size). Figures given for four lanes
 hold when the block is built with ``LANES`` = 4.
 
+This specification describes release 1.1, the functional ECO level
+``vsr_eco1``, which the chip takes. Release 1.1 recovers a pair whose mark
+was lost (section Errors and special data, Lost mark). Release 1.0, the
+levels ``vsr`` and ``vsr_vt_recovery``, has no such recovery, and its ``ID``
+register reads version 0x01. Everything else in this specification holds for
+both releases.
+
 Ports, the descriptor, the stream formats, the result record and the
 registers are specified in the LUZERN-VSR interface document.
 
@@ -128,6 +135,74 @@ window of 9 x (``LANES`` + 2) voxels, 36 at two lanes. A bank needs a new word
 every 16 / ``LANES`` cycles, so the first words of the next row are fetched
 while the current row runs and rows follow without a bubble. The fixed voxel
 of each lane is broadcast to the 27 multipliers of that lane.
+
+Bank accesses
+~~~~~~~~~~~~~
+
+A bank access is a cycle in which ``vsr_sram`` enables its macro, with
+``we`` or ``re`` at 1. The two are never 1 together. The loader writes one
+word for each beat that it keeps, so a full load writes every word of every
+bank once. Beats that the loader discards are never written.
+
+Each search iteration and the blend make one read pass over the interior.
+In a pass the gather reads words 0 to 3 of each of the 160 interior rows. At
+any shift within ±3 a row needs exactly these four words, so the count does
+not depend on the shift or on ``LANES``. The nine moving banks are read in
+the same cycles, 640 times each, although the blend uses only the row
+dy = dz = 0. A fixed bank is read only for the rows whose y mod 3 is its
+index. Over y 4 to 43 that is 13 rows a plane for ``u_fbank_0`` and
+``u_fbank_2`` and 14 for ``u_fbank_1``. Stalls of the blend delay reads but
+add none.
+
+The table gives the accesses of each bank for one pair, from the acceptance
+of its descriptor to the taking of its record's fourth word. I is the
+iteration count of the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Bank
+     - Writes, full load
+     - Reads a pass
+     - Reads, pair with search (I = 1 to 8)
+     - Reads, pair with an error or lost mark
+   * - ``u_mbank_00`` to ``u_mbank_22``, each
+     - 256
+     - 640
+     - 640 (I + 1)
+     - 0
+   * - ``u_fbank_0``
+     - 256
+     - 208
+     - 208 (I + 1)
+     - 0
+   * - ``u_fbank_1``
+     - 256
+     - 224
+     - 224 (I + 1)
+     - 0
+   * - ``u_fbank_2``
+     - 256
+     - 208
+     - 208 (I + 1)
+     - 0
+
+A pair with a seam error is loaded in full. A pair with a framing error writes
+only the beats taken before the error, at most 256 in a bank, and a fixed
+bank gets none when the moving slab was short or long. A descriptor retired
+for a lost mark gets no access at all. No bank is accessed between a record's
+fourth word and the next descriptor's acceptance. A pair dropped by a core
+reset has at most these counts. For example, a pair that runs eight
+iterations reads each moving bank 5,760 times and ``u_fbank_1`` 2,016 times.
+
+These counts were checked by counting the enable cycles of each macro in the
+workload, stall, error, framing, recovery and core reset runs of the release
+1.0 testbench at two lanes, and in the workload and one stall run at four
+lanes. All 70 finished pairs and all 131 read passes matched, and no access
+fell outside a pair. The error and framing runs on the release 1.1 RTL gave
+the same counts, and in directed runs of that RTL the 25 retired descriptors
+got no access.
 
 
 Search
@@ -406,7 +481,8 @@ banks (``u_mbank_20`` to ``u_mbank_22`` and the fixed banks), which are
 therefore written one cycle later. The load is reported done two cycles after
 the cycle that ends it, together with the last write. That cycle takes the
 beat that closes the fixed slab, or the beat or the held-back mark at which a
-framing error is found.
+framing error is found. For a retired descriptor it is the retire, the first
+cycle in which the descriptor waits while a lost pair is pending.
 
 ``s_vol_tready`` is the only output of the block that depends on an input in
 the same cycle. It is 0 while a marked beat (``s_vol_tuser``) must wait, so
@@ -532,9 +608,11 @@ two-stage ``vsr_sync`` synchronizers. The held word is stable from before its
 toggle is launched until the toggle has been answered, and its bits are
 sampled without a synchronizer. The settings word (82 bits) carries
 ``CTRL.enable`` and the three ramps, and is sent after each settings write and
-after each reset. The status word (82 bits) carries busy, ready, the pair
-count, the last record and three two-bit error counters, and is sent again as
-soon as the previous one has arrived.
+after each reset. The status word (84 bits) carries busy, ready, the pair
+count, the last record and four two-bit counters of records with an error
+flag (seam_error, short_slab, long_slab and lost_mark), and is sent again as
+soon as the previous one has arrived. In release 1.0 the status word has 82
+bits and no lost_mark counter.
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +817,9 @@ A framing error ends the pair's load at once, with no search and no blend.
 Either record is sent right after the load with zero iterations, a zero shift
 and zero num, den and den_f. Each pair's first beat carries ``s_vol_tuser``,
 and the loader discards unmarked beats between pairs, so the next pair starts
-in step after any framing error.
+in step after any framing error. A pair whose mark is lost is recognized by
+its shape, and the descriptor that waits for it is retired with a record of
+its own (section Lost mark).
 
 .. list-table::
    :header-rows: 1
@@ -764,6 +844,13 @@ in step after any framing error.
      - The slab reaches its beat count without ``s_vol_tlast``
      - The pair's load ends at the slab's last counted beat. No search or
        blend, flag long_slab, sticky bit long slab
+   * - Lost mark
+     - A pair arrives without ``s_vol_tuser`` on its first beat, is
+       otherwise well framed, and starts directly after a beat with
+       ``s_vol_tlast`` or after a core reset
+     - The pair's beats are taken and discarded. The descriptor of that
+       pair is retired without load, search or blend, flag lost_mark,
+       sticky bit lost mark. Later descriptors stay in step
    * - Unmarked beats between pairs
      - Beats without ``s_vol_tuser`` after a pair's load is over, or after a
        descriptor is accepted and before its marked beat
@@ -783,19 +870,86 @@ in step after any framing error.
      - No sum overflows at either ``LANES`` value. num = 0 and den = 0, so
        unranked in iteration 1 as for flat slabs
 
-The seam error can come with one framing flag. The two framing flags exclude
-each other, because the first framing error ends the load.
+The seam error can come with one framing flag or with lost_mark. The two
+framing flags and lost_mark exclude each other, because the first framing
+error ends the load and a retired descriptor loads nothing.
 
 Counting beats alone could not tell where a pair starts after an error. A
 lost ``s_vol_tlast`` on a fixed slab made the loader discard the next pair's
 moving slab, and every later pair then took its fixed slab as its moving
 slab. A core reset in the middle of a slab had the same effect. With the
 mark, the rest of such a pair is discarded and the next pair starts at its
-mark. Two cases remain for the source to avoid. A pair whose mark is lost is
-discarded, and the waiting descriptor takes the next pair's beats, so every
-later descriptor is matched with the data of the pair after its own. A pair whose
-beats stop short without ``s_vol_tlast`` waits until more beats or the next
-mark arrive. The block has no timeout.
+mark.
+
+Lost mark
+~~~~~~~~~
+
+Without its mark a pair cannot be loaded, because the mark is the only sign
+of its first beat. Its beats are discarded as unmarked beats. The loader
+recognizes the pair afterwards by its framing, and retires its descriptor so
+that later descriptors stay matched with their own pairs.
+
+The loader divides the accepted beats of the volume stream into segments.
+Every beat counts, whether it is written or discarded and whether a
+descriptor waits or not. A beat with ``s_vol_tlast`` ends a segment. A marked
+beat starts a new one, and so does a core reset. A segment is marked when it
+started at a marked beat. The beat count of a segment saturates at 4,095.
+
+A lost pair is an unmarked segment of exactly 2,304 beats that ends with
+``s_vol_tlast``, followed directly by an unmarked segment of exactly 768 beats
+that ends with ``s_vol_tlast``. It is recognized when the beat that ends the
+second segment is taken. The loader counts the lost pairs that have not yet
+retired a descriptor. The count holds at most 15, and a lost pair found while
+it is 15 is not counted.
+
+While the count is not zero, a descriptor that waits for its marked beat is
+retired, and the count drops by one. A retired descriptor loads nothing and
+gets no search and no blend. Its record is sent at once, as for a framing
+error, with zero iterations, a zero shift, zero num, den and den_f, the tag
+and seam of the descriptor and the flag lost_mark (seam_error as well when
+the seam is 3). It counts as a pair in ``PAIRS`` and ``LAST`` like any other
+record. While the count is not zero, a waiting descriptor does not take a
+marked beat, which is held back until the retire has taken place.
+
+Descriptors are accepted one at a time and pairs arrive in the order of their
+descriptors. A counted lost pair therefore belongs to the oldest descriptor
+that has not yet met its pair. A lost pair that ends while an earlier pair is
+still in its search or blend retires the next descriptor as soon as it is
+accepted. A descriptor accepted in the middle of its lost pair, or before
+it, waits and is retired when the pair's last beat has been taken.
+
+Some faults still cannot be recovered without a new port, and the source must
+avoid them. In each of the following the waiting descriptor takes a later
+pair, and every later descriptor is matched with the data of the pair after
+its own, as in release 1.0, until a core reset:
+
+* a lost mark on a pair that also has a framing fault (a short or long slab,
+  or a lost ``s_vol_tlast``),
+* a lost mark on a pair whose first beat does not directly follow a beat with
+  ``s_vol_tlast`` or a core reset, for example a pair after a fixed slab whose
+  ``s_vol_tlast`` was lost, or after unmarked beats without
+  ``s_vol_tlast``,
+* more than 15 lost pairs pending at once, where each one beyond the
+  fifteenth is not counted,
+* a core reset after a lost pair was taken but before its descriptor was
+  accepted, because the reset clears the count and drops no descriptor.
+
+Two further cases retire a descriptor that would have met its own pair.
+Unmarked data that has the shape of a pair but belongs to no descriptor is
+counted as a lost pair. A core reset that leaves exactly 2,304 unmarked beats
+ahead of a slab end, for example inside the rest of a long slab, starts a
+segment that passes for a moving slab.
+
+A core reset inside a lost pair leaves a remainder shorter than a slab, which
+is not recognized. Where the pair's descriptor was already accepted, the reset
+drops it together with the count, and the next descriptor stays in step.
+A pair whose beats stop short without ``s_vol_tlast`` waits until more beats
+or the next mark arrive, because the block has no timeout.
+
+In release 1.0 a pair whose mark is lost is discarded, and the waiting
+descriptor takes the next pair's beats, so every later descriptor is matched
+with the data of the pair after its own until a core reset. Release 1.0 has
+no flag lost_mark and no sticky bit lost mark.
 
 
 Floorplan
@@ -1227,3 +1381,11 @@ register domain, 21 input ports without a buffer, the static IR drop (3.7%
 on VDD and 4.4% on VSS) and one DRC marker left by the router. None of them
 calls for an RTL change. Figures that rest on the typical-only SRAM view are
 estimates.
+
+Release 1.1 changes the RTL for the lost mark (section Errors and special
+data, Lost mark), a fault of release 1.0 that its own specification lists.
+The change is confined to the loader (segment and lost pair counts, the
+retire), the sequencer (flag lost_mark and its record counter), the status
+word and the register file (``STATUS`` bit 11, ``ID`` version 0x02). The RTL
+of release 1.0 stays as released, and the change is applied as a patch to a
+copy of it for the functional ECO level ``vsr_eco1``.
