@@ -321,6 +321,14 @@ the changed RTL. Every case of the specification's list held. The findings
 below concern the limits that the rule states and the documents of release
 1.0.
 
+After the review the loader was restructured for timing. A descriptor is now
+retired in the cycle in which its load starts or in which its lost pair's
+last beat is taken, one cycle earlier than in the reviewed RTL, so the
+loader never waits while a lost pair is pending and ``s_vol_tready`` keeps
+its release 1.0 rule. The records and their order are unchanged. The bench
+was brought to the new timing and passes on it, and fails on the reviewed
+RTL at the first retired record.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 28 26
@@ -358,10 +366,10 @@ below concern the limits that the rule states and the documents of release
        the next marked pair
    * - L3
      - Release 1.0's documents and bench no longer hold for the changed
-       RTL. ``s_vol_tready`` is 0 for a marked beat while a lost pair is
-       pending, the record has flag bit 6, ``STATUS`` bit 11, the status
-       word 84 bits and ``ID`` version 0x02, and the latency of a retired
-       descriptor's record was not given. The released bench fails on the
+       RTL as first written. ``s_vol_tready`` was 0 for a marked beat while
+       a lost pair was pending, the record has flag bit 6, ``STATUS`` bit
+       11, the status word 84 bits and ``ID`` version 0x02, and the latency
+       of a retired descriptor's record was not given. The released bench fails on the
        changed RTL, only at its read of ``ID``.
      - low
      - The specification and the interface describe release 1.1 and say

@@ -353,9 +353,9 @@ holds voxel x.
 A marked beat (``s_vol_tuser`` at 1) is taken only as the first beat of a
 pair whose descriptor has been accepted. From edge E + 2 after the acceptance
 at edge E (see Latencies) until that beat, ``s_vol_tready`` is 1, and unmarked
-beats are taken and discarded. The one exception is a descriptor that meets a
-pending lost pair (see below), which is retired and takes no marked beat. At
-all other times while the core domain is out of reset,
+beats are taken and discarded. A descriptor retired for a lost pair (see
+below) takes no marked beat, and ``s_vol_tready`` is 1 for it only until the
+retire. At all other times while the core domain is out of reset,
 ``s_vol_tready`` is the inverse of ``s_vol_tuser`` in the same cycle. A marked
 beat is then held back, and an unmarked beat is taken. Unmarked beats taken
 between pairs are discarded, so the block takes one beat in every cycle in
@@ -388,19 +388,26 @@ descriptor. The accepted beats are divided into segments. A beat with
 a new one. Every taken beat counts, whether it is written or discarded. An
 unmarked segment of exactly 2,304 beats ending with ``s_vol_tlast``, followed
 directly by an unmarked segment of exactly 768 beats ending with
-``s_vol_tlast``, is a lost pair. It is counted when the beat that ends it is
-taken. At most 15 lost pairs are held pending, and one found while 15 are
-pending is not counted.
+``s_vol_tlast``, is a lost pair. It is counted as pending when the beat that
+ends it is taken, unless it retires a descriptor at that edge (see below). At
+most 15 lost pairs are held pending, and one found while 15 are pending is not
+counted.
 
-While a lost pair is pending, a descriptor that waits for its marked beat is
-retired, and the pending count drops by one. The descriptor loads nothing and
-its record follows at once (see Latencies and Result record). A marked beat
-offered meanwhile is held back, with ``s_vol_tready`` at 0, and waits for the
-next descriptor. Because descriptors are accepted one at a time and pairs
-arrive in descriptor order, a lost pair found while an earlier pair is still
-running retires the next descriptor when it is accepted. A descriptor
-accepted before or in the middle of its lost pair waits and is retired when
-the pair's last beat has been taken.
+A descriptor accepted at edge E is retired at edge E + 2, before it waits
+for its marked beat, if a lost pair is pending after edge E + 1. The pending
+count then drops by one. It is also retired at edge E + 2 if the beat
+transferred at that edge ends a lost pair, and that lost pair is not counted.
+Otherwise the descriptor waits, and the beat that ends a lost pair while it
+waits retires it at the edge at which that beat is transferred. That lost
+pair is not counted either. No descriptor therefore waits while a lost pair
+is pending. A retired descriptor loads nothing and its record follows at once
+(see Latencies and Result record). A marked beat offered while a lost pair is
+pending is held back and waits for the next descriptor. Because descriptors
+are accepted one at a time and pairs arrive in descriptor order, a lost pair
+found while an earlier pair is still running retires the next descriptor two
+edges after it is accepted. A descriptor accepted before or in the middle of
+its lost pair is retired at the edge that transfers the pair's last beat, or
+at edge E + 2 if that beat comes earlier.
 
 Some faults are not recovered. A lost mark on a pair that also has a framing
 fault, or on a pair whose first beat does not directly follow a beat with
@@ -608,13 +615,14 @@ begins at that edge.
      - ``m_res_valid`` rises with the first record word at E + 4
    * - Beat that ends a lost pair while a descriptor waits for its marked
        beat
-     - The descriptor is retired. From E on, ``s_vol_tready`` is the inverse
-       of ``s_vol_tuser``, and ``m_res_valid`` rises with the first record
-       word at E + 5
-   * - Descriptor, while a lost pair is pending
-     - ``s_desc_ready`` falls at E and the descriptor is retired.
+     - The descriptor is retired at E. From E on, ``s_vol_tready`` is the
+       inverse of ``s_vol_tuser``, and ``m_res_valid`` rises with the first
+       record word at E + 4
+   * - Descriptor, with a lost pair pending after E + 1 or ending with the
+       beat at E + 2
+     - ``s_desc_ready`` falls at E and the descriptor is retired at E + 2.
        ``s_vol_tready`` stays the inverse of ``s_vol_tuser``, and
-       ``m_res_valid`` rises with the first record word at E + 7
+       ``m_res_valid`` rises with the first record word at E + 6
    * - Last blended beat
      - ``m_res_valid`` rises with the first record word at E + 3
    * - Fourth record word
@@ -955,13 +963,15 @@ Ordering and conflicts
        opens the next pair.
    * - Descriptor and lost pair
      - The descriptor is retired for the oldest lost pair that has not yet
-       retired one, whether that pair ended before the acceptance or ends
-       while the descriptor waits. A marked beat offered meanwhile is held
-       back and opens the pair of the next descriptor.
+       retired one, whether that pair ended before the acceptance, ends
+       within two edges after it or ends while the descriptor waits. A
+       marked beat offered while the lost pair is pending is held back and
+       opens the pair of the next descriptor.
    * - Lost pair while a record waits on ``m_res_ready``
      - The lost pair is counted, and the next descriptor is retired once
        it is accepted after the record's fourth word has been taken.
-   * - Lost pair found in the cycle of a retire
+   * - Lost pair that ends at edge E + 2 after the acceptance of a
+       descriptor at edge E, while another lost pair is pending
      - The count is unchanged, because the retire uses one lost pair and
        the new one is added. The new one retires the next descriptor.
    * - ``CTRL.enable`` cleared during a pair

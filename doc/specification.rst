@@ -201,7 +201,7 @@ workload, stall, error, framing, recovery and core reset runs of the release
 1.0 testbench at two lanes, and in the workload and one stall run at four
 lanes. All 70 finished pairs and all 131 read passes matched, and no access
 fell outside a pair. The error and framing runs on the release 1.1 RTL gave
-the same counts, and in directed runs of that RTL the 25 retired descriptors
+the same counts, and in directed runs of that RTL the 37 retired descriptors
 got no access.
 
 
@@ -481,8 +481,10 @@ banks (``u_mbank_20`` to ``u_mbank_22`` and the fixed banks), which are
 therefore written one cycle later. The load is reported done two cycles after
 the cycle that ends it, together with the last write. That cycle takes the
 beat that closes the fixed slab, or the beat or the held-back mark at which a
-framing error is found. For a retired descriptor it is the retire, the first
-cycle in which the descriptor waits while a lost pair is pending.
+framing error is found. For a retired descriptor it is the retire. That is
+the cycle in which the load starts (the second cycle after the acceptance
+cycle), or the cycle that takes the last beat of a lost pair while the
+descriptor waits (section Errors and special data, Lost mark).
 
 ``s_vol_tready`` is the only output of the block that depends on an input in
 the same cycle. It is 0 while a marked beat (``s_vol_tuser``) must wait, so
@@ -902,21 +904,26 @@ second segment is taken. The loader counts the lost pairs that have not yet
 retired a descriptor. The count holds at most 15, and a lost pair found while
 it is 15 is not counted.
 
-While the count is not zero, a descriptor that waits for its marked beat is
-retired, and the count drops by one. A retired descriptor loads nothing and
-gets no search and no blend. Its record is sent at once, as for a framing
-error, with zero iterations, a zero shift, zero num, den and den_f, the tag
-and seam of the descriptor and the flag lost_mark (seam_error as well when
-the seam is 3). It counts as a pair in ``PAIRS`` and ``LAST`` like any other
-record. While the count is not zero, a waiting descriptor does not take a
-marked beat, which is held back until the retire has taken place.
+A descriptor is retired in the cycle in which its load starts if the count is
+not zero, and the count drops by one. It is also retired in that cycle if the
+cycle takes the last beat of a lost pair, and that lost pair is not counted.
+When both hold, the count is unchanged. Otherwise the descriptor waits for its
+marked beat, and the lost pair whose last beat is taken while it waits
+retires it in that cycle, again without being counted. A descriptor therefore
+never waits while the count is not zero, and ``s_vol_tready`` keeps the rule
+of release 1.0. A retired descriptor loads nothing and gets no search and no
+blend. Its record is sent at once, as for a framing error, with zero
+iterations, a zero shift, zero num, den and den_f, the tag and seam of the
+descriptor and the flag lost_mark (seam_error as well when the seam is 3). It
+counts as a pair in ``PAIRS`` and ``LAST`` like any other record.
 
 Descriptors are accepted one at a time and pairs arrive in the order of their
 descriptors. A counted lost pair therefore belongs to the oldest descriptor
 that has not yet met its pair. A lost pair that ends while an earlier pair is
-still in its search or blend retires the next descriptor as soon as it is
-accepted. A descriptor accepted in the middle of its lost pair, or before
-it, waits and is retired when the pair's last beat has been taken.
+still in its search or blend retires the next descriptor as its load starts.
+A descriptor accepted in the middle of its lost pair, or before it, is
+retired in the cycle that takes the pair's last beat, or as its load starts
+if that beat was taken earlier.
 
 Some faults still cannot be recovered without a new port, and the source must
 avoid them. In each of the following the waiting descriptor takes a later

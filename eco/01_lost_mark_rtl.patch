@@ -9,50 +9,33 @@ diff -ruN a/rtl/vsr_loader.sv b/rtl/vsr_loader.sv
  
    input  logic [127:0] s_vol_tdata,
    input  logic         s_vol_tvalid,
-@@ -44,6 +45,21 @@
-   logic         short_next;
+@@ -45,6 +46,25 @@
    logic         long_next;
    logic         done_next;
-+  logic         lost_next;
-+
+ 
++  logic         unmarked_beat;
 +  logic [11:0]  segment_beats;
 +  logic         segment_marked;
 +  logic         moving_shape;
-+  logic         moving_complete;
-+  logic         pair_lost;
-+  logic [3:0]   lost_pairs;
-+  logic         lost_pending;
-+  logic         retire;
-+  logic         take_mark;
-+  logic         unmarked_beat;
 +  logic         moving_ready;
 +  logic         fixed_ready;
-+  logic         count_up;
- 
++  logic         stream_end;
++  logic [11:0]  segment_step;
++  logic         marked_taken;
++  logic         pair_lost;
++  logic [3:0]   lost_pairs;
++  logic [3:0]   pairs_if_end;
++  logic [3:0]   pairs_if_not;
++  logic         lost_pending;
++  logic         starting;
++  logic         retire_if_end;
++  logic         retire_if_not;
++  logic         retire;
++
    logic [1:0]   x_word;
    logic [3:0]   y_quotient;
-@@ -64,14 +80,18 @@
-   // A marked beat opens a pair, so it is taken only while a descriptor waits
-   // for its data. Everywhere else it is held back by a ready that follows
-   // s_vol_tuser in the same cycle, and other beats are taken and discarded.
-+  // The ports reach these terms late, so each is split into the part that
-+  // registers decide and a last gate with the ports.
-   assign marked = s_vol_tvalid & s_vol_tuser;
--  assign s_vol_tready = accepting & ((state == START) | ~s_vol_tuser);
-+  assign take_mark = accepting & (state == START) & ~lost_pending;
-+  assign s_vol_tready = take_mark | (accepting & ~s_vol_tuser);
-+  assign unmarked_beat = s_vol_tvalid & accepting & ~s_vol_tuser;
- 
-   // beat position
-   // the fixed slab steps z_quotient once a plane with z_remainder held at 0,
-   // so the word address is {z_quotient, y_quotient, x_word} for both slabs
-   assign beat = s_vol_tvalid & s_vol_tready;
--  assign first_beat = beat & s_vol_tuser & (state == START);
-+  assign first_beat = marked & take_mark;
-   assign writing = first_beat | (beat & ((state == MOVING) | (state == FIXED)));
-   assign slab_end = beat & s_vol_tlast;
-   assign fixed_slab = state == FIXED;
-@@ -107,6 +127,49 @@
+   logic [1:0]   y_remainder;
+@@ -107,6 +127,79 @@
      end
    end
  
@@ -61,83 +44,107 @@ diff -ruN a/rtl/vsr_loader.sv b/rtl/vsr_loader.sv
 +  // slab end. An unmarked segment of exactly one moving slab followed by an
 +  // unmarked segment of exactly one fixed slab is a pair without its mark,
 +  // and it retires the oldest descriptor that has not met its own pair.
++  // A descriptor is retired where it waits or as its load starts, so the
++  // loader never waits while a lost pair is pending. The retire overrides
++  // the framing state machine as its last step, because the stream ports
++  // reach it late.
++  // Every term that the stream ports decide is formed from registers twice,
++  // for a slab end in this cycle and for none, and stream_end selects.
++  assign unmarked_beat = s_vol_tvalid & accepting & ~s_vol_tuser;
++  assign stream_end = unmarked_beat & s_vol_tlast;
 +  assign moving_ready = ~segment_marked & (segment_beats == 12'd2303);
 +  assign fixed_ready = ~segment_marked & (segment_beats == 12'd767) & moving_shape;
-+  assign moving_complete = unmarked_beat & s_vol_tlast & moving_ready;
-+  assign pair_lost = unmarked_beat & s_vol_tlast & fixed_ready;
-+  assign retire = (state == START) & lost_pending;
-+  assign count_up = fixed_ready & ~retire & (lost_pairs != 4'hf);
++  assign pair_lost = stream_end & fixed_ready;
++  assign starting = (state == IDLE) & load_start;
++  assign retire_if_end = fixed_ready & ((state == START) | starting) | starting & lost_pending;
++  assign retire_if_not = starting & lost_pending;
++  assign retire = stream_end ? retire_if_end : retire_if_not;
++
++  // A marked beat is taken only while a descriptor waits, and an unmarked
++  // one whenever the loader accepts, so the ports select among values that
++  // registers have formed.
++  assign segment_step = (segment_beats == 12'hfff) ? segment_beats : segment_beats + 12'd1;
++  assign marked_taken = (state == START);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      segment_beats <= 12'd0;
 +      segment_marked <= 1'b0;
 +      moving_shape <= 1'b0;
-+    end else if (slab_end) begin
-+      segment_beats <= 12'd0;
-+      segment_marked <= 1'b0;
-+      moving_shape <= moving_complete;
-+    end else if (beat && s_vol_tuser) begin
-+      segment_beats <= 12'd1;
-+      segment_marked <= 1'b1;
-+    end else if (beat && (segment_beats != 12'hfff)) begin
-+      segment_beats <= segment_beats + 12'd1;
++    end else if (s_vol_tvalid && accepting) begin
++      if (!s_vol_tuser) begin
++        segment_beats <= s_vol_tlast ? 12'd0 : segment_step;
++        segment_marked <= s_vol_tlast ? 1'b0 : segment_marked;
++        moving_shape <= s_vol_tlast ? moving_ready : moving_shape;
++      end else if (marked_taken) begin
++        segment_beats <= s_vol_tlast ? 12'd0 : 12'd1;
++        segment_marked <= ~s_vol_tlast;
++        moving_shape <= s_vol_tlast ? 1'b0 : moving_shape;
++      end
 +    end
 +  end
 +
-+  // the count saturates, so a sixteenth pending lost pair is not counted
++  // A lost pair that retires a descriptor in its own last cycle is not
++  // counted. The count saturates, so a sixteenth pending lost pair is lost.
++  always_comb begin
++    pairs_if_end = lost_pairs;
++    if (fixed_ready && !retire_if_end && (lost_pairs != 4'hf)) begin
++      pairs_if_end = lost_pairs + 4'd1;
++    end else if (!fixed_ready && retire_if_end) begin
++      pairs_if_end = lost_pairs - 4'd1;
++    end
++    pairs_if_not = lost_pairs;
++    if (retire_if_not) begin
++      pairs_if_not = lost_pairs - 4'd1;
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      lost_pairs <= 4'd0;
 +      lost_pending <= 1'b0;
-+    end else if (count_up && unmarked_beat && s_vol_tlast) begin
-+      lost_pairs <= lost_pairs + 4'd1;
-+      lost_pending <= 1'b1;
-+    end else if (retire && !pair_lost) begin
-+      lost_pairs <= lost_pairs - 4'd1;
-+      lost_pending <= lost_pairs != 4'd1;
++    end else if (stream_end) begin
++      lost_pairs <= pairs_if_end;
++      lost_pending <= pairs_if_end != 4'd0;
++    end else begin
++      lost_pairs <= pairs_if_not;
++      lost_pending <= pairs_if_not != 4'd0;
 +    end
 +  end
 +
    // slab framing
    // Any framing error ends the pair at once. The rest of its beats are then
    // discarded as unmarked beats, up to the next pair's mark.
-@@ -115,6 +178,7 @@
-     short_next = 1'b0;
-     long_next = 1'b0;
-     done_next = 1'b0;
-+    lost_next = 1'b0;
-     case (state)
-       IDLE: begin
-         if (load_start) begin
-@@ -122,7 +186,11 @@
-         end
-       end
-       START: begin
--        if (first_beat && s_vol_tlast) begin
-+        if (retire) begin
-+          lost_next = 1'b1;
-+          done_next = 1'b1;
-+          state_next = IDLE;
-+        end else if (first_beat && s_vol_tlast) begin
-           short_next = 1'b1;
-           done_next = 1'b1;
-           state_next = IDLE;
-@@ -178,14 +246,16 @@
+@@ -173,11 +266,22 @@
+       state <= IDLE;
+       accepting <= 1'b0;
+     end else begin
+-      state <= state_next;
++      state <= retire ? IDLE : state_next;
+       accepting <= 1'b1;
      end
    end
  
--  // framing flags, held from the slab's end to load_done
-+  // framing and lost-mark flags, held from the slab's end to load_done
++  // a descriptor can be retired in the cycle of its own load_start
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      load_lost <= 1'b0;
++    end else if (load_start) begin
++      load_lost <= retire;
++    end else begin
++      load_lost <= load_lost | retire;
++    end
++  end
++
+   // framing flags, held from the slab's end to load_done
    always_ff @(posedge clk) begin
      if (rst || load_start) begin
-       load_short <= 1'b0;
-       load_long <= 1'b0;
-+      load_lost <= 1'b0;
+@@ -209,7 +313,7 @@
+       near_done <= 1'b0;
      end else begin
-       load_short <= load_short | short_next;
-       load_long <= load_long | long_next;
-+      load_lost <= load_lost | lost_next;
+       near_we <= bank_select;
+-      near_done <= done_next;
++      near_done <= done_next | retire;
      end
    end
  

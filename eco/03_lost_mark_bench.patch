@@ -231,22 +231,24 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
      if (loaded) pairs[volume_id].loaded_beats++;
      else pairs[volume_id].discarded_beats++;
    endfunction
-@@ -580,13 +680,40 @@
+@@ -580,13 +680,43 @@
      end
    endfunction
  
-+  // segments of the accepted beats, and the lost pairs that they form
-+  function automatic void count_segment(bit marked, bit last);
++  // segments of the accepted beats, and whether this beat ends a lost pair
++  function automatic bit count_segment(bit marked, bit last);
++    bit lost;
 +    if (marked) begin
 +      segment_beats = 0;
 +      segment_marked = 1;
 +    end
 +    if (segment_beats < 4095) segment_beats++;
-+    if (!last) return;
-+    if (!segment_marked && segment_beats == FIXED_BEATS && moving_ended && lost_pending < 15) lost_pending++;
++    if (!last) return 0;
++    lost = !segment_marked && segment_beats == FIXED_BEATS && moving_ended;
 +    moving_ended = !segment_marked && segment_beats == MOVING_BEATS;
 +    segment_beats = 0;
 +    segment_marked = 0;
++    return lost;
 +  endfunction
 +
 +  function automatic void clear_segments();
@@ -263,33 +265,38 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
    // s_vol_tready is the inverse of s_vol_tuser, except from the third edge
 -  // after a descriptor until its marked beat, where it is 1, and for five
 -  // edges after the core reset pin rises, where it may still be 0
-+  // after a descriptor until its marked beat, where it is 1 unless a lost
-+  // pair is pending, and for five edges after the core reset pin rises, where
-+  // it may still be 0
++  // after a descriptor until its marked beat or its retire, where it is 1,
++  // and for five edges after the core reset pin rises, where it may still be 0
    function automatic void check_volume(int pair_before);
      bit expected;
      bit taken;
 -    expected = load_state == LOAD_WAIT && core_cycle >= load_window ? 1'b1 : !s_vol_tuser;
++    bit lost;
++    bit starting = load_state == LOAD_WAIT && core_cycle == load_window - 1;
 +    bit waiting = load_state == LOAD_WAIT && core_cycle >= load_window;
-+    expected = waiting && lost_pending == 0 ? 1'b1 : !s_vol_tuser;
++    expected = waiting ? 1'b1 : !s_vol_tuser;
      if (core_high_edges <= 5) begin
        if (s_vol_tready === 1'b1 && !expected) fail("s_vol_tready is 1 for a marked beat after the core reset");
      end else if (s_vol_tready !== expected) begin
-@@ -596,6 +723,13 @@
+@@ -596,6 +726,17 @@
      taken = s_vol_tvalid && s_vol_tready === 1'b1;
      if (taken) volume_fired = 1;
  
-+    // the retire takes the pending count of the cycle, before this beat adds to it
-+    if (waiting && lost_pending > 0) begin
-+      lost_pending--;
++    // retire in the load_start cycle or while waiting
++    // A lost pair that retires the descriptor in its own last cycle is not
++    // counted, so a retire with a pending pair and a new one leaves the count.
++    lost = taken && count_segment(s_vol_tuser, s_vol_tlast);
++    if ((starting && lost_pending > 0) || ((starting || waiting) && lost)) begin
++      if (!lost) lost_pending--;
 +      end_load(pair_before, FLAG_LOST);
++    end else if (lost && lost_pending < 15) begin
++      lost_pending++;
 +    end
-+    if (taken) count_segment(s_vol_tuser, s_vol_tlast);
 +
      // a marked beat offered in a load ends it and waits
      if (s_vol_tvalid && s_vol_tuser && !taken) begin
        if (volume_id >= 0) pairs[volume_id].mark_wait_cycles++;
-@@ -608,6 +742,7 @@
+@@ -608,6 +749,7 @@
          if (s_vol_tuser) begin
            if (volume_id != pair_before) fail("the marked beat of another pair was taken for the accepted descriptor");
            pairs[pair_before].first_beat_cycle = core_cycle;
@@ -297,7 +304,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
            count_beat(1);
            volume_taken = 1;
            load_state = LOAD_MOVING;
-@@ -619,6 +754,7 @@
+@@ -619,6 +761,7 @@
        end
        LOAD_MOVING: begin
          if (volume_id != pair_before) fail("a beat of another pair was loaded into the pair in progress");
@@ -305,7 +312,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
          count_beat(1);
          volume_taken++;
          load_count++;
-@@ -633,6 +769,7 @@
+@@ -633,6 +776,7 @@
        end
        LOAD_FIXED: begin
          if (volume_id != pair_before) fail("a beat of another pair was loaded into the pair in progress");
@@ -313,7 +320,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
          count_beat(1);
          volume_taken++;
          load_count++;
-@@ -778,19 +915,27 @@
+@@ -778,19 +922,27 @@
        core_in_reset = 1;
        core_acted = 1;
        drop_pair();
@@ -344,7 +351,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
        if (bank_idle_start[bank] >= 0.0) idle += idle_periods(bank_idle_start[bank]);
        $display("bank clock %s: %0d access edges, %0d idle cycles, %0d edges with ce_in low",
                 path, bank_access_edges[bank], idle, bank_idle_edges[bank]);
-@@ -803,7 +948,8 @@
+@@ -803,7 +955,8 @@
    // core domain sources and sinks
  
    // the source sends every beat of a pair, also after a framing error or a
@@ -354,7 +361,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
    function automatic bit volume_held(int id);
      int other = pairs[id].hold_for;
      return other >= 0 && (pairs[other].state == PAIR_QUEUED || pairs[other].state == PAIR_ACCEPTED);
-@@ -818,7 +964,8 @@
+@@ -818,7 +971,8 @@
      end
      if (volume_id >= 0) begin
        if (volume_index >= stream_beats(volume_id) ||
@@ -364,7 +371,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
          volume_id = -1;
          s_vol_tvalid = 0;
        end
-@@ -984,10 +1131,10 @@
+@@ -984,10 +1138,10 @@
        end
        ADDR_CTRL: value = {31'h0, model_ctrl[0]};
        ADDR_STATUS: begin
@@ -377,7 +384,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
        end
        ADDR_PAIRS: begin
          value = model_pairs;
-@@ -1024,7 +1171,7 @@
+@@ -1024,7 +1178,7 @@
          model_ctrl = {31'h0, data[0]};
          ctrl_known = 1;
        end
@@ -386,7 +393,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
        ADDR_RAMP0: begin
          model_ramp[0] = data;
          ramp_known[0] = 1;
-@@ -1290,6 +1437,34 @@
+@@ -1290,6 +1444,34 @@
      end
    endtask
  
@@ -421,7 +428,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
    task automatic expect_not_accepted(int id, int reg_cycles);
      repeat (reg_cycles) @(posedge reg_clock);
      if (pairs[id].state != PAIR_QUEUED) fail($sformatf("descriptor of pair %0d was accepted early", id));
-@@ -1322,7 +1497,7 @@
+@@ -1322,7 +1504,7 @@
        return;
      end
      if (word[31:24] !== flags) fail($sformatf("pair %0d: record flags %h, expected %h", id, word[31:24], flags));
@@ -430,7 +437,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
      if (pairs[id].loaded_beats != loaded) fail($sformatf("pair %0d: %0d beats loaded, expected %0d", id, pairs[id].loaded_beats, loaded));
      if (pairs[id].discarded_beats != discarded) begin
        fail($sformatf("pair %0d: %0d beats discarded, expected %0d", id, pairs[id].discarded_beats, discarded));
-@@ -1343,6 +1518,28 @@
+@@ -1343,6 +1525,28 @@
      if (value != expected) fail($sformatf("blended voxel (%0d, %0d, %0d) is %0d, expected %0d", x, y, z, value, expected));
    endfunction
  
@@ -459,7 +466,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
    task automatic run_pair(int id);
      send_pair(id);
      wait_finished();
-@@ -2106,6 +2303,334 @@
+@@ -2106,6 +2310,361 @@
      check_status_all();
    endtask
  
@@ -702,7 +709,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
 +    send_volume_only(first);
 +    send_volume_only(second);
 +    send_volume_only(third);
-+    send_descriptor_at(first, second, PAIR_BEATS - 3);
++    send_descriptor_at(first, second, PAIR_BEATS - 2);
 +    send_descriptor_only(second);
 +    send_descriptor_only(third);
 +    wait_finished();
@@ -714,7 +721,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
 +    end
 +
 +    // accepted one cycle before its lost pair ends, so that the pair is
-+    // pending before the descriptor waits
++    // pending when the load starts
 +    first = lost_pair(CASE_CONV_FAST);
 +    second = new_pair(CASE_NEGATIVE);
 +    send_volume_only(first);
@@ -725,6 +732,33 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
 +    expect_lost(first);
 +    expect_clean(second);
 +    if (pairs[first].last_beat_cycle != pairs[first].accept_cycle + 1) fail("testbench order: the lost pair did not end after its descriptor");
++
++    // accepted two cycles before its lost pair ends, so that the pair ends in
++    // the load_start cycle and retires the descriptor without being counted
++    first = lost_pair(CASE_FLAT);
++    second = new_pair(CASE_CONV_FAST);
++    send_volume_only(first);
++    send_volume_only(second);
++    send_descriptor_at(first, first, PAIR_BEATS - 2);
++    send_descriptor_only(second);
++    wait_finished();
++    expect_lost(first);
++    expect_clean(second);
++    if (pairs[first].last_beat_cycle != pairs[first].accept_cycle + 2) fail("testbench order: the lost pair did not end as the load started");
++
++    // accepted three cycles before its lost pair ends, which then ends in the
++    // first cycle in which the descriptor waits
++    first = lost_pair(CASE_NEGATIVE);
++    second = new_pair(CASE_FLAT);
++    send_volume_only(first);
++    send_volume_only(second);
++    send_descriptor_at(first, first, PAIR_BEATS - 3);
++    send_descriptor_only(second);
++    wait_finished();
++    expect_lost(first);
++    expect_clean(second);
++    if (pairs[first].last_beat_cycle != pairs[first].accept_cycle + 3) fail("testbench order: the lost pair did not end as the descriptor began to wait");
++    check_status_all();
 +
 +    // random gaps, descriptor delays and sink stalls
 +    stall_mode = 1;
@@ -794,7 +828,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
    function automatic bit [CASES-1:0] test_cases(string name);
      bit [CASES-1:0] needed = '0;
      case (name)
-@@ -2128,7 +2653,7 @@
+@@ -2128,7 +2687,7 @@
        end
        "reset_sweep": needed[CASE_NEGATIVE] = 1;
        "errors": needed = '1;
@@ -803,7 +837,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
          needed[CASE_CONV_FAST] = 1;
          needed[CASE_NEGATIVE] = 1;
          needed[CASE_FLAT] = 1;
-@@ -2208,6 +2733,17 @@
+@@ -2208,6 +2767,17 @@
      descriptor_delay = -1;
      blend_sink_hold = 0;
      record_sink_hold = 0;
@@ -821,7 +855,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
      reg_clock_stopped = 0;
      reg_entering = 0;
      reg_low_edges = 0;
-@@ -2274,6 +2810,10 @@
+@@ -2274,6 +2844,10 @@
      #(RESET_LENGTH);
      rst_core_n = 1;
      rst_reg_n = 1;
@@ -832,7 +866,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
      reg_read(ADDR_ID, value);
      lanes = int'(value[7:0]);
      if (lanes != 2 && lanes != 4) fail($sformatf("ID reports %0d lanes", lanes));
-@@ -2291,12 +2831,17 @@
+@@ -2291,12 +2865,17 @@
        "errors": test_errors();
        "framing": test_framing();
        "recovery": test_recovery();
