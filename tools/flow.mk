@@ -13,21 +13,27 @@ RUN_PNR = FLOW_HOOKS=tools/hooks laypnr -threads $(THREADS) -no_splash -exit
 # low.
 EQUIVALENCE_NETLIST ?= $(LAST_NETLIST)
 EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
+EQUIVALENCE_RTL ?= $(RTL_FILES)
+EQUIVALENCE_STAGES ?= $(BUILD)/synth/stages
 EQCHECK_DIR := $(EQUIVALENCE_DIR)
 EQCHECK_REPORT := $(EQCHECK_DIR)/report.json
 EQUIVALENCE_REPORT := $(EQCHECK_REPORT)
 
 $(EQCHECK_DIR)/inputs.md5: $(EQUIVALENCE_NETLIST) FORCE
-	$(call stamp,$(EQUIVALENCE_NETLIST) $(RTL_FILES) tools/eqcheck.yaml,$(LANES) $(SLOW_LIBS))
+	$(call stamp,$(EQUIVALENCE_NETLIST) $(EQUIVALENCE_RTL) tools/eqcheck.yaml,$(LANES) $(SLOW_LIBS))
 
 $(EQCHECK_REPORT): $(EQCHECK_DIR)/inputs.md5
 	rm -rf $(EQCHECK_DIR)/in $@
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --unit-per-file \
-	  --remove-port scan_out --threads $(THREADS) --findings $(EQCHECK_DIR)/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQCHECK_DIR)/ref.log
+	  --remove-port scan_out --threads $(THREADS) --findings $(EQCHECK_DIR)/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(EQUIVALENCE_RTL) 2>&1 | tee $(EQCHECK_DIR)/ref.log
 	perl -0pe 's/,\s*scan_out\s*\);/);/; s/^(\s*)output \[15:0\] scan_out;/$$1wire [15:0] scan_out;/m' \
 	  $(EQUIVALENCE_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
+	cp -r $(EQUIVALENCE_STAGES) $(EQCHECK_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' \
 	  tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
+
+# synthesis of the functional ECO's copy
+RUN_SYNTH_ECO1 = THREADS=$(THREADS) SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)" SDC_HELPER_DIR=/opt/signoff \
+  ECO_SDC=$(ECO1_SYNTH_SDC) gatesyn tools/synth_eco1.tcl
