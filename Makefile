@@ -60,6 +60,7 @@ include tools/sim.mk
 -include mk/signoff.mk
 include mk/ir.mk
 include mk/vt_recovery.mk
+include mk/eco1.mk
 include mk/views.mk
 include mk/check_views.mk
 
@@ -74,11 +75,12 @@ eco: $(ECO_DB)
 picture: $(PLACE_PICTURE)
 
 # A stage runs again when the content of its inputs or settings changes: each
-# stamp holds their sums and is rewritten only when these differ.
+# stamp holds their sums and is rewritten only when these differ. The sums go
+# to a file of the shell's own, because CI runs two groups of steps at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 $(BUILD)/synth/inputs.md5: FORCE
@@ -150,16 +152,33 @@ model-test:
 	python3 -m unittest discover -s model
 
 # Each step of CI runs even where an earlier one failed, and the count comes
-# from the steps themselves.
-CI_STEPS := model-test bench xcheck bank-clock eco early equivalence check-chains vt-mix vt-mix-eco check-route \
-  check-clock scan-sim vt-recovery vt-mix-recovery vt-equivalence vt-early
+# from the steps themselves. The simulations and the layout flow need nothing
+# of each other, so they run as two groups side by side, each in its own
+# order, and every log is printed once both are done.
+CI_SIM_STEPS := model-test bench eco1-bench xcheck bank-clock eco1-xcheck eco1-bank-clock
+CI_LAYOUT_STEPS := eco early equivalence check-chains vt-mix vt-mix-eco check-route check-clock scan-sim \
+  vt-recovery vt-mix-recovery vt-equivalence vt-early eco1 eco1-equivalence eco1-early eco1-scan-sim eco1-vt-mix eco1-chains
+CI_DIR := build/ci
+
+define ci_group
+for step in $(1); do \
+  if $(MAKE) $$step > $(CI_DIR)/$$step.log 2>&1; then echo pass > $(CI_DIR)/$$step.result; else echo fail > $(CI_DIR)/$$step.result; fi; \
+done
+endef
 
 ci:
-	@passed=0; failed=0; missed=; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	( $(call ci_group,$(CI_SIM_STEPS)) ) & \
+	( $(call ci_group,$(CI_LAYOUT_STEPS)) ); \
+	wait; \
+	passed=0; failed=0; missed=; \
+	for step in $(CI_SIM_STEPS) $(CI_LAYOUT_STEPS); do \
+	  echo "=== $$step"; cat $(CI_DIR)/$$step.log; \
+	  if [ "$$(cat $(CI_DIR)/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed$${missed:+ ($$missed )}"; \
+	echo "ci: $$passed passed, $$failed failed$${missed:+ ($$missed )}, $$(( ($$(date +%s) - start) / 60 )) min"; \
 	[ $$failed -eq 0 ]
 
 clean:

@@ -1,8 +1,11 @@
 # The sign-off run of each database, whose netlist and parasitics the Liberty
 # views are held to.
-VIEWS_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/vt_recovery
+VIEWS_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/eco1
+VIEWS_RECOVERED_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/vt_recovery
 VIEWS_CLOSED_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/full
+VIEWS_DEF := $(ECO1_DEF)
 CHECK_VIEWS_DIR := $(BUILD)/check_views
+CHECK_VIEWS_RECOVERED_DIR := $(BUILD)/check_views_recovered
 CHECK_VIEWS_CLOSED_DIR := $(BUILD)/check_views_closed
 CHECK_VIEWS_FAULTS_DIR := $(BUILD)/check_views_faults
 
@@ -20,7 +23,7 @@ VIEW_TOLERANCE_PS := 1.0
 VIEW_PESSIMISM_SHARE := 0.01
 GDS_OUTLINE_LAYER := 235/5
 
-.PHONY: check-views check-views-closed check-views-faults
+.PHONY: check-views check-views-recovered check-views-closed check-views-faults
 
 # Every check runs, even when an earlier one fails.
 check_views_steps = lef liberty netlist gds sdc
@@ -86,7 +89,8 @@ $(1)-sdc: $(2)/$(TOP).v $(2)/$(TOP)_func.sdc $(2)/$(TOP)_shift.sdc
 	done; exit $$$$status
 endef
 
-$(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VT_DEF),$(VIEWS_SIGNOFF_RUN)))
+$(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VIEWS_DEF),$(VIEWS_SIGNOFF_RUN)))
+$(eval $(call view_checks,check-views-recovered,$(VIEWS_RECOVERED_DIR),$(CHECK_VIEWS_RECOVERED_DIR),$(VT_DEF),$(VIEWS_RECOVERED_SIGNOFF_RUN)))
 $(eval $(call view_checks,check-views-closed,$(VIEWS_CLOSED_DIR),$(CHECK_VIEWS_CLOSED_DIR),$(ECO_DEF),$(VIEWS_CLOSED_SIGNOFF_RUN)))
 
 # damaged copies
@@ -109,9 +113,9 @@ check-views-faults:
 
 .PHONY: $(addprefix check-views-fault-,$(view_faults))
 
-check-views-fault-lef_pin check-views-fault-lef_obstruction: check-views-fault-%: $(VIEWS_DIR)/$(TOP).lef $(VT_DEF)
+check-views-fault-lef_pin check-views-fault-lef_obstruction: check-views-fault-%: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF)
 	$(MAKE_FAULT) --kind $* --output $(FAULTS_DIR)/$*.lef
-	$(call expect_failure,$(PYTHON) scripts/check_views/check_lef.py --top $(TOP) --def $(VT_DEF) --lef $(FAULTS_DIR)/$*.lef \
+	$(call expect_failure,$(PYTHON) scripts/check_views/check_lef.py --top $(TOP) --def $(VIEWS_DEF) --lef $(FAULTS_DIR)/$*.lef \
 	  --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS),$(FAULTS_DIR)/$*.log,$*,$(if $(filter lef_pin,$*),pin s_vol_tdata[0],obstructions on))
 
 check-views-fault-liberty_clock check-views-fault-liberty_hold: check-views-fault-%: $(VIEWS_DIR)/$(TOP)_ss.lib \
@@ -120,7 +124,7 @@ check-views-fault-liberty_clock check-views-fault-liberty_hold: check-views-faul
 	LIBERTY_FILES="$(SLOW_LIBS)" VIEW_LIBERTY=$(FAULTS_DIR)/$*_ss.lib VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 	  VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc SAMPLE_PORTS='$(VIEW_SAMPLE_PORTS)' REPORT_FILE=$(FAULTS_DIR)/$*_view_ss.txt \
 	  sta -no_splash -exit scripts/check_views/view_timing.tcl > $(FAULTS_DIR)/$*_view_ss.log 2>&1
-	$(call expect_failure,$(PYTHON) scripts/check_views/check_liberty.py --top $(TOP) --def $(VT_DEF) --sdc $(VIEWS_DIR)/$(TOP)_func.sdc \
+	$(call expect_failure,$(PYTHON) scripts/check_views/check_liberty.py --top $(TOP) --def $(VIEWS_DEF) --sdc $(VIEWS_DIR)/$(TOP)_func.sdc \
 	  --slow $(FAULTS_DIR)/$*_ss.lib $(CHECK_VIEWS_DIR)/signoff_ss.txt $(FAULTS_DIR)/$*_view_ss.txt \
 	  --fast $(VIEWS_DIR)/$(TOP)_ff.lib $(CHECK_VIEWS_DIR)/signoff_ff.txt $(CHECK_VIEWS_DIR)/view_ff.txt \
 	  --tolerance-ps $(VIEW_TOLERANCE_PS) --pessimism-share $(VIEW_PESSIMISM_SHARE),$(FAULTS_DIR)/$*.log,$*,$(if $(filter liberty_clock,$*),s_vol_tdata[5] has related clocks,FAIL ss s_vol_tdata[0]))
@@ -129,10 +133,10 @@ check-views-fault-netlist: $(VIEWS_DIR)/$(TOP).v
 	$(MAKE_FAULT) --kind netlist --output $(FAULTS_DIR)/netlist.v
 	$(call expect_failure,$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FAULTS_DIR)/netlist.v EQUIVALENCE_DIR=$(FAULTS_DIR)/equivalence,$(FAULTS_DIR)/netlist.log,netlist,)
 
-check-views-fault-gds: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VT_DEF)
+check-views-fault-gds: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF)
 	$(MAKE_FAULT) --kind gds --output $(FAULTS_DIR)/gds.gds
 	$(call expect_failure,$(PYTHON) scripts/check_views/check_gds.py --top $(TOP) --gds $(FAULTS_DIR)/gds.gds --lef $(VIEWS_DIR)/$(TOP).lef \
-	  --def $(VT_DEF) --cell-lefs $(CELL_LEFS) --outline-layer $(GDS_OUTLINE_LAYER),$(FAULTS_DIR)/gds.log,gds,1 DEF components without their GDS instance)
+	  --def $(VIEWS_DEF) --cell-lefs $(CELL_LEFS) --outline-layer $(GDS_OUTLINE_LAYER),$(FAULTS_DIR)/gds.log,gds,1 DEF components without their GDS instance)
 
 check-views-fault-sdc_unmatched check-views-fault-sdc_unconstrained: check-views-fault-%: $(VIEWS_DIR)/$(TOP).v \
   $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc

@@ -43,7 +43,7 @@ check-clock: $(ROUTE_DB)
 
 # The whole sign-off and the project's own scripts, each run even when an
 # earlier one fails, so that one pass lists every miss. The Vt recovery level
-# follows the closed design's.
+# follows the closed design's, and the functional ECO level the recovery's.
 .PHONY: signoff
 signoff: $(ECO_DB)
 	$(MAKE) gds
@@ -56,4 +56,9 @@ signoff: $(ECO_DB)
 	$(MAKE) vt-recovery || status=1; \
 	$(MAKE) vt-mix-recovery || status=1; \
 	$(SIGNOFF) run $(VT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vt_recovery || status=1; \
+	$(MAKE) eco1 || status=1; \
+	for target in eco1-xcheck eco1-bank-clock eco1-scan-sim eco1-vt-mix eco1-chains; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1 || status=1; \
 	exit $$status
