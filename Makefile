@@ -108,10 +108,10 @@ $(PLACE_PICTURE): $(PLACE_DB) flow/picture.tcl
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 
 # The small copy for the README is scaled down from the full picture of the
-# recovered layout, because the layout viewer leaves out cells that are under
-# a pixel wide.
-readme-picture: $(VT_PICTURE)
-	magick $(VT_PICTURE) -resize 640x -colors 64 doc/images/vsr_routed.png
+# layout that the chip takes, because the layout viewer leaves out cells that
+# are under a pixel wide.
+readme-picture: $(ECO1_PICTURE)
+	magick $(ECO1_PICTURE) -resize 640x -colors 64 doc/images/vsr_routed.png
 
 # The clock tree and routing stages time both corners.
 $(BUILD)/cts/inputs.md5: $(PLACE_DB) FORCE
@@ -153,28 +153,37 @@ model-test:
 
 # Each step of CI runs even where an earlier one failed, and the count comes
 # from the steps themselves. The simulations and the layout flow need nothing
-# of each other, so they run as two groups side by side, each in its own
-# order, and every log is printed once both are done.
+# of each other, so they run as two groups side by side, and each log is
+# printed once both are done. Each equivalence proof follows the
+# simulations and waits for the layout step that makes its netlist, so that
+# no two makes build one stage at once; it fails unrun where that step
+# failed.
 CI_SIM_STEPS := model-test bench eco1-bench xcheck bank-clock eco1-xcheck eco1-bank-clock
-CI_LAYOUT_STEPS := eco early equivalence check-chains vt-mix vt-mix-eco check-route check-clock scan-sim \
-  vt-recovery vt-mix-recovery vt-equivalence vt-early eco1 eco1-equivalence eco1-early eco1-scan-sim eco1-vt-mix eco1-chains
+CI_PROOF_STEPS := equivalence:eco vt-equivalence:vt-recovery eco1-equivalence:eco1
+CI_LAYOUT_STEPS := eco early check-chains vt-mix vt-mix-eco check-route check-clock scan-sim \
+  vt-recovery vt-mix-recovery vt-early eco1 eco1-early eco1-scan-sim eco1-vt-mix eco1-chains
+CI_STEPS := $(CI_SIM_STEPS) $(foreach step,$(CI_PROOF_STEPS),$(firstword $(subst :, ,$(step)))) $(CI_LAYOUT_STEPS)
 CI_DIR := build/ci
 
-define ci_group
-for step in $(1); do \
-  if $(MAKE) $$step > $(CI_DIR)/$$step.log 2>&1; then echo pass > $(CI_DIR)/$$step.result; else echo fail > $(CI_DIR)/$$step.result; fi; \
-done
+define ci_step
+if $(MAKE) $(1) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).result; else echo fail > $(CI_DIR)/$(1).result; fi
 endef
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	( $(call ci_group,$(CI_SIM_STEPS)) ) & \
-	( $(call ci_group,$(CI_LAYOUT_STEPS)) ); \
+	( for step in $(CI_SIM_STEPS); do $(call ci_step,$$step); done; \
+	  for pair in $(CI_PROOF_STEPS); do \
+	    step=$${pair%%:*}; awaited=$${pair##*:}; \
+	    while [ ! -e $(CI_DIR)/$$awaited.result ]; do sleep 20; done; \
+	    if [ "$$(cat $(CI_DIR)/$$awaited.result)" = pass ]; then $(call ci_step,$$step); \
+	    else echo "not run: $$awaited failed" > $(CI_DIR)/$$step.log; echo fail > $(CI_DIR)/$$step.result; fi; \
+	  done ) & \
+	( for step in $(CI_LAYOUT_STEPS); do $(call ci_step,$$step); done ); \
 	wait; \
 	passed=0; failed=0; missed=; \
-	for step in $(CI_SIM_STEPS) $(CI_LAYOUT_STEPS); do \
+	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; cat $(CI_DIR)/$$step.log; \
 	  if [ "$$(cat $(CI_DIR)/$$step.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \

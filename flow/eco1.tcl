@@ -334,8 +334,11 @@ proc net_pins {} {
 }
 
 # A few hundred new cells hold little area, so each ps of the period is
-# worth far more area here than in the flow's repairs.
+# worth far more area here than in the flow's repairs. The margin covers
+# sign-off's extraction, which read a path of this ECO 0.6 ps worse than the
+# flow's.
 set_opt_config -area_per_period 30
+set ECO_SETUP_MARGIN 8
 hold_start_design
 detailed_placement
 repair_new_logic
@@ -359,7 +362,7 @@ file rename -force $stage_dir/timing.rpt $stage_dir/timing_routed.rpt
 # repair on the extracted wires
 # The new loads on the start design's nets show only once they are routed.
 # One more round repairs them and routes what it changed.
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+if {[worst_slack -max] < $ECO_SETUP_MARGIN || [worst_slack -min] < 0} {
   set snapshot [net_pins]
   global_route -start_incremental
   hold_start_design

@@ -73,7 +73,7 @@ $(1)-liberty: $(3)/signoff_ss.txt $(3)/signoff_ff.txt $(3)/view_ss.txt $(3)/view
 
 # The netlist is up to date here, so the equivalence run takes it as it is.
 $(1)-netlist: $(2)/$(TOP).v
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(2)/$(TOP).v EQUIVALENCE_DIR=$(3)/equivalence -o $(2)/$(TOP).v
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(2)/$(TOP).v EQUIVALENCE_DIR=$(3)/equivalence -o $(2)/$(TOP).v $(6)
 
 $(1)-gds: $(2)/$(TOP).gds $(2)/$(TOP).lef $(4)
 	@mkdir -p $(3)
@@ -89,7 +89,8 @@ $(1)-sdc: $(2)/$(TOP).v $(2)/$(TOP)_func.sdc $(2)/$(TOP)_shift.sdc
 	done; exit $$$$status
 endef
 
-$(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VIEWS_DEF),$(VIEWS_SIGNOFF_RUN)))
+# The ECO database's netlist is proved against the patched RTL.
+$(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VIEWS_DEF),$(VIEWS_SIGNOFF_RUN),EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES=$(ECO1_SYNTH_DIR)/stages))
 $(eval $(call view_checks,check-views-recovered,$(VIEWS_RECOVERED_DIR),$(CHECK_VIEWS_RECOVERED_DIR),$(VT_DEF),$(VIEWS_RECOVERED_SIGNOFF_RUN)))
 $(eval $(call view_checks,check-views-closed,$(VIEWS_CLOSED_DIR),$(CHECK_VIEWS_CLOSED_DIR),$(ECO_DEF),$(VIEWS_CLOSED_SIGNOFF_RUN)))
 
@@ -131,7 +132,8 @@ check-views-fault-liberty_clock check-views-fault-liberty_hold: check-views-faul
 
 check-views-fault-netlist: $(VIEWS_DIR)/$(TOP).v
 	$(MAKE_FAULT) --kind netlist --output $(FAULTS_DIR)/netlist.v
-	$(call expect_failure,$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FAULTS_DIR)/netlist.v EQUIVALENCE_DIR=$(FAULTS_DIR)/equivalence,$(FAULTS_DIR)/netlist.log,netlist,)
+	$(call expect_failure,$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FAULTS_DIR)/netlist.v EQUIVALENCE_DIR=$(FAULTS_DIR)/equivalence \
+	  EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES=$(ECO1_SYNTH_DIR)/stages,$(FAULTS_DIR)/netlist.log,netlist,)
 
 check-views-fault-gds: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF)
 	$(MAKE_FAULT) --kind gds --output $(FAULTS_DIR)/gds.gds

@@ -70,6 +70,12 @@ $(ECO1_DB): $(ECO1_STAGE)/inputs.md5
 	  MODE_SDCS="func $(FUNC_SDC) shift $(SHIFT_SDC)" FAST_SCENE_LIBS="$(FAST_LIBS)" \
 	  $(RUN_PNR) flow/eco1.tcl 2>&1 | tee $(ECO1_STAGE)/eco1.log
 
+ECO1_PICTURE := $(ECO1_STAGE)/$(TOP).png
+
+$(ECO1_PICTURE): $(ECO1_DEF) flow/picture.tcl
+	DEF_FILE=$(ECO1_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(ECO1_STAGE)/picture.log
+
 $(ECO1_GDS): $(ECO1_DEF) flow/gds.py
 	$(PYTHON) flow/gds.py --def $(ECO1_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) \
 	  --layer-map $(GDS_LAYER_MAP) --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(TOP) --output $@ 2>&1 | tee $(ECO1_STAGE)/gds.log
@@ -112,4 +118,4 @@ eco1-vt-mix: $(ECO1_DB)
 	  status=$$?; cat $(SIGNOFF_OUT)/vt_mix_eco1.log; exit $$status
 
 eco1-chains: $(ECO1_DB)
-	$(MAKE) check-floorplan PLACED_DEF=$(ECO1_DEF) REQUIRE_CHAINS=1 SIGNOFF_OUT=$(SIGNOFF_OUT)/eco1
+	$(MAKE) check-floorplan PLACED_DEF=$(ECO1_DEF) REQUIRE_CHAINS=1 SIGNOFF_OUT=$(SIGNOFF_OUT)/floorplan_eco1

@@ -329,10 +329,19 @@ def main():
         driven = [net for net in candidates if net in start.driver and net not in start.ports]
         return sorted(driven or candidates)[0]
 
+    def branch(name, source):
+        if name not in created:
+            created[name] = ("BUFx2_ASAP7_75t_R", {"A": source, "Y": name + "_net"}, None)
+            order.append(name)
+        return name + "_net"
+
     def port_net(port, fast):
         # The input buffer feeds the ports' own paths. Register cones take the
         # branch behind the hold buffers, as the start design's registers do.
+        # A port that the start design leaves unread gets an input buffer.
         loads = start.loads.get(port, [])
+        if not loads:
+            return branch(arguments.prefix + "input_" + plain(port), port)
         buffers = [start.instances[name][1]["Y"] for name, pin in loads
                    if start.instances[name][0].startswith("BUF") and "Y" in start.instances[name][1]]
         if len(loads) != 1 or not buffers:
@@ -492,6 +501,11 @@ def main():
             kind, pins, source = created[name]
             out.write(f"set inst [eco_cell {kind} {{{name}}}]\n")
             for pin, net in sorted(pins.items()):
+                if net in start.ports:
+                    out.write(f"set bterm [$eco_block findBTerm {{{net}}}]\n")
+                    out.write("if {[$bterm getNet] eq \"NULL\"} {\n  $bterm connect [eco_net {" + net + "}]\n}\n")
+                    out.write(f"[$inst findITerm {pin}] connect [$bterm getNet]\n")
+                    continue
                 out.write(f"[$inst findITerm {pin}] connect [eco_net {{{net}}}]\n")
         for key, net in connections:
             if key.startswith("port:"):

@@ -18,7 +18,27 @@ gds = "$eco1/eco/vsr_top.gds"
 [frozen]
 start = "$recovery/vsr_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO adds the cones of the changed registers in the gaps of the recovered layout, removes the gates that no longer drive anything and keeps every other cell where it was."
+# The first 36 names are the gates of the old cones that drive nothing once
+# the changed registers take their new cones. The other 29 are the new
+# registers, which join the clock tree at a leaf net of their unit.
+except = [
+    "_112629_", "_092134_", "_092097_", "_092093_", "_112635_", "_112634_", "_112633_", "_112631_", "_112630_",
+    "_112632_", "_103577_", "_103576_", "remap16316", "_091890_", "_112129_", "_112244_", "_112243_", "_112242_",
+    "_112128_", "_112127_", "_077975_", "_112119_", "_090916_", "_090826_", "_090825_", "_112104_", "_112103_",
+    "_090846_", "_090915_", "_090845_", "_112124_", "_119567_", "_119542_", "hold33233", "_119549_", "_119548_",
+    "u_loader.load_lost$_DFF_P_", "u_loader.lost_pairs[0]$_DFF_P_", "u_loader.lost_pairs[1]$_DFF_P_",
+    "u_loader.lost_pairs[2]$_DFF_P_", "u_loader.lost_pairs[3]$_DFF_P_", "u_loader.lost_pending$_DFF_P_",
+    "u_loader.moving_shape$_DFFE_PP_", "u_loader.segment_beats[0]$_DFFE_PP_", "u_loader.segment_beats[10]$_DFFE_PP_",
+    "u_loader.segment_beats[11]$_DFFE_PP_", "u_loader.segment_beats[1]$_DFFE_PP_",
+    "u_loader.segment_beats[2]$_DFFE_PP_", "u_loader.segment_beats[3]$_DFFE_PP_",
+    "u_loader.segment_beats[4]$_DFFE_PP_", "u_loader.segment_beats[5]$_DFFE_PP_",
+    "u_loader.segment_beats[6]$_DFFE_PP_", "u_loader.segment_beats[7]$_DFFE_PP_",
+    "u_loader.segment_beats[8]$_DFFE_PP_", "u_loader.segment_beats[9]$_DFFE_PP_", "u_loader.segment_marked$_DFFE_PP_",
+    "u_regs.error_counts_seen[6]$_DFFE_PP_", "u_regs.error_counts_seen[7]$_DFFE_PP_", "u_regs.sticky[3]$_DFF_P_",
+    "u_seq.lost_marks[0]$_DFF_P_", "u_seq.lost_marks[1]$_DFF_P_", "u_status_cdc.dst_data[82]$_DFF_P_",
+    "u_status_cdc.dst_data[83]$_DFF_P_", "u_status_cdc.held_word[82]$_DFF_P_", "u_status_cdc.held_word[83]$_DFF_P_"
+]
+reason = "The ECO removes the 36 gates of the old cones that no longer drive anything, and adds 29 registers to the leaf clock nets of their units; every other start cell keeps its place and the clock tree keeps its cells and places."
 
 [[mode]]
 name = "func"
@@ -73,8 +93,8 @@ reason = "The register port takes byte addresses of 32-bit words, so the two low
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
-reason = "Bits 15 to 11 of a ramp register read as 0, and no other register has a writable field there."
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "Bits 15 to 12 of a ramp register read as 0, and no other register has a writable field there. Bit 11 clears the sticky lost-mark bit of STATUS."
 
 [[allow]]
 what = "unread_input"
@@ -93,8 +113,24 @@ reason = "Descriptor bits 63 to 18 are reserved and ignored."
 figure = "logic_cells"
 max = 120000
 
-# The recovered design leaks 1.684 mW at TT in sign-off. The ECO adds about
-# 240 cells, most of them RVT, which leak a few uW.
+# The recovered design leaks 1.684 mW at TT in sign-off. The ECO adds 382
+# cells, 29 of them SLVT at about 14 nW each and most of the rest RVT, which
+# together need a few uW.
 [[goal]]
 figure = "leakage_power_mw"
-max = 1.70
+max = 1.69
+
+# The change needs 29 registers and 214 gates from the resynthesized netlist
+# (the cone plan's figures), and the repair of the new logic adds buffers to
+# them. No start cell moves.
+[[goal]]
+figure = "cells_added"
+max = 450
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
