@@ -24,19 +24,31 @@
 .. |setup_recovered| replace:: +3.2 ps (run ``vt_recovery_release``)
 .. |hold_recovered| replace:: +13.9 ps at FF (run ``vt_recovery_release``)
 .. |status_closed| replace:: SIGNOFF PASS (run ``signoff_release``)
-.. |views_result| replace:: On the databases of the release run the five checks passed at both levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build).
+.. |views_result| replace:: On the databases of the release run of 1.0 the five checks passed at both released levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build). The views of the functional ECO were built from its database of b060b03, but their checks were not run on them, because they compare against a finished sign-off run of the level.
 .. |status_recovered| replace:: SIGNOFF PASS (run ``vt_recovery_release``)
+
+.. figures of the ECO level's sign-off run (signoff run signoff/vsr_eco1.toml --record, build of b060b03), which failed rtl
+
+.. |status_eco1| replace:: SIGNOFF FAIL, ``rtl`` differs at ``u_loader.state[0]`` (run ``eco1_signoff``); listed in ``signoff/pending``
+.. |setup_eco1| replace:: met at every corner (run ``eco1_signoff``); the flow reads +1.6 ps at SS
+.. |hold_eco1| replace:: met in both modes at both corners (run ``eco1_signoff``)
+.. |vt_eco1| replace:: 74.0% / 16.9% / 9.1% of cells, 71.4% / 18.0% / 10.6% of area (``make eco1-vt-mix``)
+.. |leakage_eco1| replace:: 1.685 mW, 0.138 mW of it standard cells (run ``eco1_signoff``)
+.. |cells_eco1| replace:: 65,671 synthesized from the patched RTL; 88,935 placed, 384 added and 36 removed
 
 LUZERN-VSR integration notes
 ============================
 
 LUZERN-VSR (``vsr_top``) is handed to the chip as a flat hard block in
 ASAP7, closed at 1.40 GHz at the SS corner (0.63 V, 100 C). Two databases are
-handed over: the closed design, which is the database of the closing ECO, and
-the Vt recovery ECO on it. The recovery only swaps cells to their RVT or LVT
-twins, which share footprint and pins, so the outline, pins, clock tree, scan
-chains and every wire are the same in both, and everything below holds for
-both unless a table gives two columns. The function, ports and registers are
+handed over: the closed design, which is the database of the closing ECO, the
+Vt recovery ECO on it, and the functional ECO ``vsr_eco1`` on the recovered
+database, which the chip takes. The recovery only swaps cells to their RVT or
+LVT twins, which share footprint and pins. The functional ECO adds the logic
+for a pair whose mark was lost (specification, section Errors and special
+data, Lost mark) in the gaps of the recovered layout. The outline, pins, pin
+order, macros, power grid and clock tree are the same in all three, and
+everything below holds for all three unless a table gives more columns. The function, ports and registers are
 specified in the LUZERN-VSR interface, and the design in the LUZERN-VSR
 specification. The tool that runs each step of the flow is listed in
 ``tools/README.rst``.
@@ -459,43 +471,100 @@ Hand-off figures
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 25 25 25 25
 
    * - Figure
      - Closed design
      - Vt recovery
+     - Functional ECO
    * - Sign-off
      - |status_closed|
      - |status_recovered|
+     - |status_eco1|
    * - Worst setup slack, ``func`` at SS
      - |setup_closed|
      - |setup_recovered|
+     - |setup_eco1|
    * - Worst hold slack, both modes and corners
      - |hold_closed|
      - |hold_recovered|
+     - |hold_eco1|
    * - RVT / LVT / SLVT (SLVT at most 28%, RVT at least 35% after recovery)
      - |vt_closed|
      - |vt_recovered|
+     - |vt_eco1|
    * - Leakage at TT on the workload (estimate)
      - |leakage_closed|
      - |leakage_recovered|
+     - |leakage_eco1|
    * - Standard cells, synthesized and placed
      - |cells_synth|, |cells_placed|
      - The same cells in other flavours
+     - |cells_eco1|
    * - Utilization of the core
      - |utilization|
      - The same
+     - The same to 0.1%
 
-Sign-off judges the closed design with ``signoff/vsr.toml`` and the recovery
-with ``signoff/vsr_vt_recovery.toml``, against the same limits.
+Sign-off judges the closed design with ``signoff/vsr.toml``, the recovery
+with ``signoff/vsr_vt_recovery.toml`` and the functional ECO with
+``signoff/vsr_eco1.toml``, against the same limits.
+
+
+Functional ECO
+--------------
+
+The functional ECO changes only what the lost-mark rule needs. Its RTL,
+bench and model changes are patches in ``eco/``, applied to a copy of the
+released tree, and ``make eco1`` brings the changed logic into a copy of the
+recovered database. The ports, the register map's addresses, the clocks, the
+resets, the port budgets and the constraints are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Changed
+     - What
+   * - Function
+     - A pair whose ``s_vol_tuser`` mark was lost retires its descriptor
+       with flag lost_mark, ``STATUS`` bit 11 is a new sticky bit, and
+       ``ID`` reads version 0x02 (LUZERN-VSR interface)
+   * - Logic
+     - 29 new scan flops in the loader, the sequencer, the status crossing
+       and the register file, and the cones of 17 changed register inputs,
+       copied from the resynthesized RTL. The 36 gates that the old cones
+       leave without a load are removed
+   * - Placement
+     - The new cells stand in the gaps of the recovered layout. No cell of
+       the recovered database moves
+   * - Clock tree
+     - Each new flop hangs on the leaf clock net of the nearest flop that
+       the same root or clock gate clocks in its unit. No clock cell is
+       added, moved or resized
+   * - Scan
+     - Each new flop joins the chain of the nearest flop of its clock
+       domain, just ahead of it. The chains hold 961 to 979 flops, and no
+       chain ends in the register domain
+   * - Routing
+     - Only the nets whose pins changed are routed again. Every other wire
+       is that of the recovered database
+
+Left alone: the outline, pins and pin order, macros and their clock gates,
+the power grid, the clock tree's cells and places, every unchanged cell and
+its flavour, and the wires of unchanged nets. Sign-off's ``frozen`` check
+holds the ECO database to these against the recovered one, with the 36
+removed gates and the 29 new flops listed by name.
 
 
 Views
 -----
 
-``make views`` writes the views of the database after the Vt recovery to
-``build/vsr/views``, and ``make views-closed`` those of the closed database to
-``build/vsr/views_closed``. Both folders hold the same files.
+``make views`` writes the views of the functional ECO's database, which the
+chip takes, to ``build/vsr/views``. ``make views-recovered`` writes those of
+the recovered database to ``build/vsr/views_recovered``, and ``make
+views-closed`` those of the closed database to ``build/vsr/views_closed``.
+The three folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +595,7 @@ Views
    * - Layout
      - ``vsr_top.gds``
      - Cells and wires, with the banks as empty cells, copied from
-       ``make gds`` or ``make vt-recovery``
+       ``make eco1``, ``make vt-recovery`` or ``make gds``
 
 Each timing model is written in a session that loads only its own corner's
 libraries, because with both corners loaded the fast model took the slow
@@ -539,8 +608,9 @@ constraints.
 View checks
 ~~~~~~~~~~~
 
-``make check-views`` checks each recovered view against the database it came
-from, and ``make check-views-closed`` the closed views. ``make
+``make check-views`` checks each view of the functional ECO against the
+database it came from, ``make check-views-recovered`` the recovered views and
+``make check-views-closed`` the closed views. ``make
 check-views-faults`` damages a copy of the views in eight ways and passes
 only if each check rejects its damaged copy.
 
@@ -571,7 +641,8 @@ only if each check rejects its damaged copy.
        exceeds the FF model's.
      - Mode ``shift``, TT, and the ports outside the sample.
    * - Netlist
-     - Equivalence with the RTL, as in CI.
+     - Equivalence with the RTL of its level, as in CI (the patched RTL for
+       the functional ECO).
      - Tap cells, which the netlist keeps.
    * - GDS
      - The die area against the LEF's outline, and the cells and macros

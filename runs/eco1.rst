@@ -1,0 +1,157 @@
+Functional ECO for the lost pair mark
+=====================================
+
+Release 1.1 adds the lost-mark rule (specification, section Errors and
+special data, Lost mark) to the recovered database of release 1.0 as a
+functional ECO, the level ``vsr_eco1``. ``make eco1`` applies the patches in
+``eco/`` to a copy of the tree, synthesizes that copy, plans the change with
+``scripts/eco_cones.py`` and applies it to a copy of
+``build/vsr_vt/vsr_top.odb`` with ``flow/eco1.tcl``, at eight threads. Each
+run of the layout step took 5 to 9 minutes.
+
+Method
+------
+
+The cone plan compares the resynthesized netlist with the recovered one.
+Registers, ports and macro pins match by name. Each net gets a signature,
+its value over 16,384 random assignments of those leaves, and a register,
+clock gate, macro pin or output port whose input signature differs takes
+the cone of the new netlist. A gate of that cone is copied unless a net of
+the same function exists in the old cones of the changed inputs, off the
+paths to output ports and not behind a buffer that layout added. Gates of
+the old cones that drive nothing afterwards are removed. Register cones take
+the stream inputs behind the hold buffers that the recovered design already
+has there, as its own registers do.
+
+The layout step places each new cell at the mean of its placed neighbours,
+legalizes them into the gaps with every start cell locked, hangs each new
+flop on the leaf clock net of the nearest flop of its unit that the same
+root or clock gate drives, and inserts it into the nearest chain of its
+clock domain just ahead of a flop of that domain. Repair may size the new
+cells and buffer nets that reach a new cell, while every start cell and
+every net between start cells is held. Only nets whose pins changed are
+routed again. One more repair round follows on the extracted wires where
+slack is still negative, and the new cells are then taken to slower
+flavours where every pin keeps 10 ps of setup slack.
+
+Attempts
+--------
+
+The method was tried on a scratch copy of the closing ECO's database, which
+differs from the recovered one only in cell flavours. Slack is the flow's
+own, on its extraction, at SS in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Attempt
+     - Setup
+     - Cause and next step
+   * - Cones as first synthesized, nets reused from anywhere
+     - −445.9 ps
+     - The cones behind ``s_vol_tuser`` ran 13 gates deep, with 1x cells,
+       and took an inverted ``s_vol_tuser`` from behind a hold buffer far
+       away. Reuse was limited to the old cones, and repair of the new
+       cells was added.
+   * - Repair, reuse from the old cones only
+     - −102 to −225 ps
+     - Synthesis sees ideal clocks and 250 ps of input budget, so it built
+       the new cones for area. Its constraints were tightened on the stream
+       handshake by 150 ps (``eco/vsr_eco1_synth.sdc``), with little gain,
+       because 45 register inputs behind the handshake had changed.
+   * - RTL: no waiting descriptor while a lost pair is pending
+     - −126.1 ps
+     - The handshake and the write counters kept their release cones, and
+       17 register inputs changed. The retire still lay deep in the state
+       machine's cone.
+   * - RTL: retire as the last step, stream ports as late selects
+     - −36.9 ps
+     - Every term that the stream ports decide is formed from registers for
+       both values of the port and selected last. SLVT was still barred in
+       the repair.
+   * - SLVT allowed in the repair of the new cells
+     - +1.8 ps
+     - Closed on the scratch copy.
+
+On the recovered database the same step ended at −0.6 ps after routing, on
+the path from ``s_vol_tlast`` to ``u_loader.z_quotient[1]``, a register whose
+cone is unchanged: its input net now also loads new cells. A repair round on
+the extracted wires buffered those loads and closed at +0.4 ps.
+
+The first sign-off run of that database failed two items, and no other
+check had failed when it was stopped to rebuild the layout:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_wdata[11]
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.000235 ns (at least 0), s_vol_tlast to u_loader.z_quotient[1]$_DFFE_PP_/D
+
+``reg_wdata[11]``, which release 1.0 leaves unread, now clears ``STATUS`` bit
+11, and the plan had hung the new logic on the bare port. Such a port now
+gets an input buffer of its own. Sign-off read the ``z_quotient`` path 0.6 ps
+worse than the flow, so the repair now aims 8 ps past zero and the round on
+the extracted wires runs wherever slack is under that margin. A buffer of
+their own for the new loads of each stream input was tried as well and
+ended at −9.4 ps, because the new paths then passed one more gate. With the
+margin alone the flow reads +1.6 ps, the start design's own worst path
+(``m_blend_tready`` to ``u_blender.fill[2]``), and every new path is above it.
+
+Sign-off run
+------------
+
+The run ``eco1_signoff`` was ``signoff run signoff/vsr_eco1.toml -j 4
+--record`` on the build of commit b060b03, started at 01:21 UTC on
+2026-12-24 beside a CI run. Its check lines, with the build folder's
+absolute path shortened, are kept in ``runs/excerpts/eco1_signoff.txt``. It
+failed one check:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 4746 s
+           fail registers: 1 of 15483 registers' next states differ from the RTL: u_loader.state[0]
+
+``u_loader.state[0]`` is one of the 17 changed register inputs. The cone
+plan's own comparison, run again with the ECO netlist as the start, finds
+the ECO netlist equal to the resynthesized netlist at every register input
+on 16,384 random assignments of registers and ports. The difference
+therefore lies between the patched RTL and its synthesis, or in a corner of
+the retire term that random values seldom reach (it needs the segment count
+at 767). The bench passes on the patched RTL, and the cause is not yet
+found. The project's own proof (``make eco1-equivalence``) ended
+inconclusive after 2,401 s: 20 registers of its reference, which the
+reference's synthesis left unnamed, found no partner, and the tool
+suggested that the reset leaves them unset. A second proof with that
+setting was started and had not ended when this was written.
+
+Both misses stand in ``signoff/pending``. The level is not signed off, and
+release 1.0 stays the signed-off design.
+
+Figures of the run and of the project's own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recovered design (release run of 1.0)
+     - Functional ECO
+   * - Setup and hold, both modes, SS, TT and FF
+     - met; +3.2 ps at SS in ``func``
+     - met (``slack`` 36 of 36); flow +1.6 ps at SS
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 19,111 flavour swaps
+     - 384, 36, 0, 0 (``frozen`` 7 of 7, 65 exceptions by name)
+   * - RVT / LVT / SLVT of cells
+     - 74.0% / 16.9% / 9.1%
+     - 74.0% / 16.9% / 9.1% (``make eco1-vt-mix``)
+   * - Leakage at TT
+     - 1.684 mW (standard cells 0.137 mW)
+     - 1.685 mW (standard cells 0.138 mW)
+   * - Scan chains
+     - 961 to 962 flops
+     - 961 to 979 flops, 1.9%; every chain shifts (``make eco1-scan-sim``)
+   * - Utilization
+     - 66.9%
+     - 67.0%
