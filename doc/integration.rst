@@ -24,12 +24,12 @@
 .. |setup_recovered| replace:: +3.2 ps (run ``vt_recovery_release``)
 .. |hold_recovered| replace:: +13.9 ps at FF (run ``vt_recovery_release``)
 .. |status_closed| replace:: SIGNOFF PASS (run ``signoff_release``)
-.. |views_result| replace:: On the databases of the release run of 1.0 the five checks passed at both released levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build). The views of the functional ECO were built from its database of b060b03, but their checks were not run on them, because they compare against a finished sign-off run of the level.
+.. |views_result| replace:: On the databases of the release run of 1.0 the five checks passed at both released levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build). The views of the functional ECO were built from its database of b060b03, which is not for the chip yet. Their LEF check passed; the other checks had not ended or not run.
 .. |status_recovered| replace:: SIGNOFF PASS (run ``vt_recovery_release``)
 
 .. figures of the ECO level's sign-off run (signoff run signoff/vsr_eco1.toml --record, build of b060b03), which failed rtl
 
-.. |status_eco1| replace:: SIGNOFF FAIL, ``rtl`` differs at ``u_loader.state[0]`` (run ``eco1_signoff``); listed in ``signoff/pending``
+.. |status_eco1| replace:: SIGNOFF FAIL, ``equiv`` and ``rtl`` differ at ``u_loader.state[0]`` (run ``eco1_signoff``); listed in ``signoff/pending``, so this database is not for the chip yet
 .. |setup_eco1| replace:: met at every corner (run ``eco1_signoff``); the flow reads +1.6 ps at SS
 .. |hold_eco1| replace:: met in both modes at both corners (run ``eco1_signoff``)
 .. |vt_eco1| replace:: 74.0% / 16.9% / 9.1% of cells, 71.4% / 18.0% / 10.6% of area (``make eco1-vt-mix``)

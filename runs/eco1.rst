@@ -106,25 +106,34 @@ The run ``eco1_signoff`` was ``signoff run signoff/vsr_eco1.toml -j 4
 --record`` on the build of commit b060b03, started at 01:21 UTC on
 2026-12-24 beside a CI run. Its check lines, with the build folder's
 absolute path shortened, are kept in ``runs/excerpts/eco1_signoff.txt``. It
-failed one check:
+failed two checks on one register:
 
 .. code-block:: text
 
    FAIL  rtl          5 of 6 items passed, 4746 s
            fail registers: 1 of 15483 registers' next states differ from the RTL: u_loader.state[0]
+   FAIL  equiv        5 of 6 items passed, 6150 s
+           fail registers: 1 of 15427 registers' next states differ from the synthesised netlist: u_loader.state[0]
+
+IR passed (2 of 2). Gate simulation, mutants, DRC, routing, goals and the
+record had not ended when this record was written.
 
 ``u_loader.state[0]`` is one of the 17 changed register inputs. The cone
 plan's own comparison, run again with the ECO netlist as the start, finds
 the ECO netlist equal to the resynthesized netlist at every register input
-on 16,384 random assignments of registers and ports. The difference
-therefore lies between the patched RTL and its synthesis, or in a corner of
-the retire term that random values seldom reach (it needs the segment count
-at 767). The bench passes on the patched RTL, and the cause is not yet
-found. The project's own proof (``make eco1-equivalence``) ended
+on 16,384 random assignments of registers and ports, yet ``equiv`` finds
+them different. A net reused for the new cone therefore agrees with it on
+every random assignment but not in a corner that random values seldom reach
+(the retire term needs the segment count at 767 or 2,303). The ECO database
+is wrong in that corner. The plan must prove each reused net, or copy the
+cone of a changed register whole, and the level must be made and judged
+again. The project's own proof (``make eco1-equivalence``) ended
 inconclusive after 2,401 s: 20 registers of its reference, which the
 reference's synthesis left unnamed, found no partner, and the tool
 suggested that the reset leaves them unset. A second proof with that
-setting was started and had not ended when this was written.
+setting (``unset_registers: chosen_after_reset``, outside the project's job
+file) ended inconclusive too, after 1,336 s. Its 20 unpaired registers are
+still to be named.
 
 Both misses stand in ``signoff/pending``. The level is not signed off, and
 release 1.0 stays the signed-off design.
