@@ -115,8 +115,17 @@ failed two checks on one register:
    FAIL  equiv        5 of 6 items passed, 6150 s
            fail registers: 1 of 15427 registers' next states differ from the synthesised netlist: u_loader.state[0]
 
-IR passed (2 of 2). Gate simulation, mutants, DRC, routing, goals and the
-record had not ended when this record was written.
+IR passed (2 of 2) and routing (6 of 6). Gate simulation failed on the ECO
+netlist alone, in the first lost-mark case, where the loader went to START
+instead of retiring the descriptor:
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 7134 s
+           fail final/test=lost_mark: fails from seed1, seed2, seed3, ones: BENCH FAIL at 2437.953 ns: s_vol_tready is 1 with s_vol_tuser 1, expected 0 (load state 0)
+
+Mutants, DRC, goals and the record had not ended when this record was
+written.
 
 ``u_loader.state[0]`` is one of the 17 changed register inputs. The cone
 plan's own comparison, run again with the ECO netlist as the start, finds
