@@ -4,18 +4,23 @@ write the edits that bring the changed register cones into the start design.
 
 Both netlists are flat. Registers, ports and macro pins match by name. Every
 net is given a signature, its value over many random assignments of those
-leaves, so that a cone of the new netlist can take an existing net wherever
-one with the same function exists, and only the rest is copied.
+leaves. Nets whose signatures agree are only candidates: an existing net
+takes the place of a new one only where a SAT proof over the shared leaves
+shows them equal, and every rewired sink of the edited design is proved
+against the new netlist the same way before the edits are written.
 """
 
 import argparse
+import ast
 import gzip
 import hashlib
+import os
 import re
 import sys
 from collections import defaultdict
 
 import numpy as np
+from pysat.solvers import Solver
 
 WORDS = 256
 ONES = np.uint64(0xFFFFFFFFFFFFFFFF)
@@ -77,6 +82,117 @@ def compile_function(text):
     return ("expr", compile(python, "<function>", "eval"), names)
 
 
+def parse_function(text):
+    if text is None or text.strip() in ("0", "1"):
+        return None
+    python = text.strip().replace("!", "~").replace("*", "&").replace("+", "|")
+    return ast.parse(python, mode="eval").body
+
+
+# proofs
+
+class Prover:
+    """Tseitin encoding of netlist cones over shared leaves, for miters."""
+
+    def __init__(self, trees, budget):
+        self.trees = trees
+        self.budget = budget
+        self.solver = Solver(name="glucose4")
+        self.count = 0
+        self.leaves = {}
+        self.encoded = defaultdict(dict)
+        self.true = self.fresh()
+        self.solver.add_clause([self.true])
+
+    def fresh(self):
+        self.count += 1
+        return self.count
+
+    def leaf(self, key):
+        if key == "const0":
+            return -self.true
+        if key == "const1":
+            return self.true
+        if key not in self.leaves:
+            self.leaves[key] = self.fresh()
+        return self.leaves[key]
+
+    def gate(self, node, inputs):
+        if isinstance(node, ast.Name):
+            return inputs[node.id]
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return -self.gate(node.operand, inputs)
+        if isinstance(node, ast.BinOp):
+            left = self.gate(node.left, inputs)
+            right = self.gate(node.right, inputs)
+            out = self.fresh()
+            add = self.solver.add_clause
+            if isinstance(node.op, ast.BitAnd):
+                add([-out, left]); add([-out, right]); add([out, -left, -right])
+            elif isinstance(node.op, ast.BitOr):
+                add([out, -left]); add([out, -right]); add([-out, left, right])
+            elif isinstance(node.op, ast.BitXor):
+                add([-out, left, right]); add([-out, -left, -right])
+                add([out, -left, right]); add([out, left, -right])
+            else:
+                raise ValueError(f"operator {ast.dump(node.op)}")
+            return out
+        if isinstance(node, ast.Constant):
+            return self.true if node.value else -self.true
+        raise ValueError(f"function node {ast.dump(node)}")
+
+    def literal(self, view, net):
+        """Literal of a net of one view; a view maps a net to a leaf key or to
+        (kind, pin, pins) of its driver."""
+        cache = self.encoded[view.name]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in cache:
+                stack.pop()
+                continue
+            source = view.resolve(current)
+            if isinstance(source, str):
+                cache[current] = self.leaf(source)
+                stack.pop()
+                continue
+            kind, pin, pins = source
+            tree = self.trees[(kind, pin)]
+            if tree is None:
+                function = view.cells[kind]["outputs"][pin]
+                cache[current] = self.true if function.strip() == "1" else -self.true
+                stack.pop()
+                continue
+            names = {node.id for node in ast.walk(tree) if isinstance(node, ast.Name)}
+            missing = [pins[name] for name in names if pins[name] not in cache]
+            if missing:
+                stack.extend(missing)
+                continue
+            cache[current] = self.gate(tree, {name: cache[pins[name]] for name in names})
+            stack.pop()
+        return cache[net]
+
+    def equal(self, view_a, net_a, view_b, net_b):
+        """True if proved equal, False if a counterexample exists, None if
+        the budget ran out."""
+        left = self.literal(view_a, net_a)
+        right = self.literal(view_b, net_b)
+        if left == right:
+            return True
+        differ = self.fresh()
+        add = self.solver.add_clause
+        add([-differ, left, right]); add([-differ, -left, -right])
+        self.solver.conf_budget(self.budget)
+        result = self.solver.solve_limited(assumptions=[differ])
+        # a proved pair stays as a fact, which helps later queries
+        if result is False:
+            self.solver.add_clause([-differ])
+            return True
+        if result is True:
+            return False
+        return None
+
+
 # netlists
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -134,7 +250,8 @@ def read_netlist(path, cells):
 
 
 class Design:
-    def __init__(self, path, cells):
+    def __init__(self, name, path, cells):
+        self.name = name
         self.cells = cells
         self.ports, self.instances = read_netlist(path, cells)
         # registers go by their RTL name, without the mapping suffix
@@ -177,6 +294,40 @@ class Design:
         if cell["sequential"] or cell["gate"] or not cell["outputs"].get(pin):
             return f"cell:{name}:{pin}"
         return None
+
+
+    def resolve(self, net):
+        key = self.leaf_key(net)
+        if key is not None:
+            return key
+        name, pin = self.driver[net]
+        kind, pins = self.instances[name]
+        return kind, pin, pins
+
+
+class EditedDesign:
+    """The start design with the planned cells added; sinks are rewired by
+    the caller, so only the nets that the new cells drive differ."""
+
+    def __init__(self, start, created, new_outputs, new_registers, prefix):
+        self.name = "edited"
+        self.cells = start.cells
+        self.start = start
+        self.driver = {}
+        for name, (kind, pins, _) in created.items():
+            for pin, net in pins.items():
+                if pin in self.cells[kind]["outputs"]:
+                    self.driver[net] = (kind, pin, pins)
+        self.register_outputs = {prefix + "q_" + plain(name): name for name in new_registers}
+        self.new_outputs = new_outputs
+
+    def resolve(self, net):
+        if net in self.register_outputs:
+            name = self.register_outputs[net]
+            return f"cell:{name}:{self.new_outputs[name]}"
+        if net in self.driver:
+            return self.driver[net]
+        return self.start.resolve(net)
 
 
 def leaf_signature(key):
@@ -253,16 +404,23 @@ def main():
     parser.add_argument("--tcl", required=True, help="edits, as a script for the layout tool")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--budget", type=int, default=200000, help="conflicts for each proof")
+    parser.add_argument("--trust-signatures", action="store_true",
+                        help="reuse nets on equal signatures without a proof; the final proof then still runs")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
     functions = {}
+    trees = {}
     for kind, cell in cells.items():
         for pin, text in cell["outputs"].items():
             functions[(kind, pin)] = compile_function(text)
+            trees[(kind, pin)] = parse_function(text)
 
-    start = Design(arguments.start, cells)
-    synth = Design(arguments.synth, cells)
+    start = Design("start", arguments.start, cells)
+    synth = Design("synth", arguments.synth, cells)
+    prover = Prover(trees, arguments.budget)
+    reuse_stats = defaultdict(int)
 
     # changed and new sinks
     start_sinks = sinks(start)
@@ -327,7 +485,7 @@ def main():
 
     def pick(candidates):
         driven = [net for net in candidates if net in start.driver and net not in start.ports]
-        return sorted(driven or candidates)[0]
+        return sorted(driven) + sorted(set(candidates) - set(driven))
 
     def branch(name, source):
         if name not in created:
@@ -394,9 +552,21 @@ def main():
                 continue
             value = signature(synth, current, functions)
             if balanced(value) and value.tobytes() in reusable:
-                mapped[current] = pick(reusable[value.tobytes()])
-                stack.pop()
-                continue
+                found = None
+                for candidate in pick(reusable[value.tobytes()]):
+                    if arguments.trust_signatures:
+                        found = candidate
+                        reuse_stats["taken unproved"] += 1
+                        break
+                    verdict = prover.equal(synth, current, start, candidate)
+                    reuse_stats[{True: "proved", False: "refuted", None: "undecided"}[verdict]] += 1
+                    if verdict:
+                        found = candidate
+                        break
+                if found is not None:
+                    mapped[current] = found
+                    stack.pop()
+                    continue
             name, pin = synth.driver[current]
             kind, pins = synth.instances[name]
             inputs = [pins[p] for p in cells[kind]["inputs"] if p in pins]
@@ -429,6 +599,29 @@ def main():
         for pin in cells[kind]["inputs"]:
             if pin in pins and pin not in ("CLK", "D"):
                 map_net(pins[pin])
+
+    # Every rewired sink of the edited design is proved against the new
+    # netlist, whatever the reuse above decided, by a prover of its own.
+    new_outputs = {name: [pin for pin in pins if pin in cells[kind]["outputs"]][0]
+                   for name, (kind, pins) in new_registers.items()}
+    edited = EditedDesign(start, created, new_outputs, new_registers, arguments.prefix)
+    prover = Prover(trees, arguments.budget)
+    failed_sinks = []
+    for key, net in connections:
+        if key.startswith("port:"):
+            reference = synth_sinks[key]
+        else:
+            name, pin = key.split("/")
+            reference = synth.instances[name][1][pin]
+        verdict = prover.equal(synth, reference, edited, net)
+        if verdict is not True:
+            failed_sinks.append((key, {False: "differs", None: "undecided"}[verdict]))
+    for name, (kind, pins) in new_registers.items():
+        for pin in cells[kind]["inputs"]:
+            if pin in pins and pin not in ("CLK", "D"):
+                verdict = prover.equal(synth, pins[pin], edited, map_net(pins[pin]))
+                if verdict is not True:
+                    failed_sinks.append((f"{name}/{pin}", {False: "differs", None: "undecided"}[verdict]))
 
     # dead logic of the start design
     removed_loads = defaultdict(int)
@@ -478,7 +671,7 @@ def main():
                         if cells[kind]["sequential"] and "CLK" in pins}
 
     # edits
-    with open(arguments.tcl, "w") as out:
+    with open(arguments.tcl + ".partial", "w") as out:
         out.write("set eco_block [ord::get_db_block]\nset eco_db [ord::get_db]\n")
         out.write("proc eco_net {name} {\n  set net [$::eco_block findNet $name]\n  if {$net eq \"NULL\"} {\n    set net [$::eco_block findNet [string map {\\[ \\\\\\[ \\] \\\\\\]} $name]]\n  }\n  if {$net eq \"NULL\"} {\n    set net [odb::dbNet_create $::eco_block $name]\n  }\n  return $net\n}\n")
         out.write("proc eco_cell {master name} {\n  set inst [odb::dbInst_create $::eco_block [$::eco_db findMaster $master] $name]\n  lappend ::eco_added $name\n  return $inst\n}\n")
@@ -529,6 +722,11 @@ def main():
         out.write(f"changed sinks: {len(changed)}\nnew registers: {len(new_registers)}\n")
         out.write(f"cells copied: {len(created)}\ncells of the start design left without load: {len(swept)}\n")
         out.write(f"sinks only in the start netlist: {len(vanished)}\n")
+        for verdict in ("proved", "refuted", "undecided", "taken unproved"):
+            out.write(f"reuse candidates {verdict}: {reuse_stats[verdict]}\n")
+        out.write(f"rewired sinks proved equal to the new netlist: {len(connections) - len(failed_sinks)} of {len(connections)}\n")
+        for key, verdict in failed_sinks:
+            out.write(f"proof failed {key}: {verdict}\n")
         for key in changed:
             out.write(f"changed {key}\n")
         for name in new_registers:
@@ -540,6 +738,11 @@ def main():
             kinds[kind] += 1
         for kind, count in sorted(kinds.items()):
             out.write(f"copied {kind} {count}\n")
+
+    if failed_sinks:
+        sys.exit(f"{len(failed_sinks)} rewired sinks are not proved equal to the new netlist: "
+                 + " ".join(key for key, _ in failed_sinks[:10]))
+    os.replace(arguments.tcl + ".partial", arguments.tcl)
 
 
 def plain(name):
