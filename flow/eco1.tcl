@@ -339,10 +339,59 @@ proc net_pins {} {
 # flow's.
 set_opt_config -area_per_period 30
 set ECO_SETUP_MARGIN 8
+# faster flavours for start cells
+# The new loads slow a few paths of the start design, most of them from the
+# stream inputs. Repair holds the start cells, so the logic cells of every
+# path under the margin take the SLVT flavour in place afterwards. That
+# keeps footprint, pins and wires. Registers and clock cells keep theirs.
+proc speed_up_start_paths {} {
+  set added [dict create]
+  foreach name $::eco_added {
+    dict set added $name 1
+  }
+  set swapped [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    set count [dict size $swapped]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::ECO_SETUP_MARGIN] {
+      foreach pin [[$path_end path] pins] {
+        set cell [$pin instance]
+        if {$cell eq "NULL"} {
+          continue
+        }
+        set name [get_full_name $cell]
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || [dict exists $added $name] || [dict exists $swapped $name]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base] || [string match *DFF* $base] || [string match SDF* $base]} {
+          continue
+        }
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_cell 1
+          }
+        }
+        if {$clock_cell} {
+          continue
+        }
+        replace_cell $name ${base}_ASAP7_75t_SL
+        dict set swapped $name $master
+      }
+    }
+    if {[dict size $swapped] == $count} {
+      break
+    }
+  }
+  puts "eco1: [dict size $swapped] start cells on late paths moved to SLVT"
+}
+
 hold_start_design
 detailed_placement
 repair_new_logic
 release_start_design
+speed_up_start_paths
 check_placement
 report_stage_timing
 file rename -force $stage_dir/timing.rpt $stage_dir/timing_placed.rpt
@@ -368,6 +417,7 @@ if {[worst_slack -max] < $ECO_SETUP_MARGIN || [worst_slack -min] < 0} {
   hold_start_design
   repair_new_logic
   release_start_design
+  speed_up_start_paths
   check_placement
   set changed [changed_nets $snapshot]
   set rerouted [lsort -unique [concat $rerouted $changed]]
