@@ -20,7 +20,7 @@ EQCHECK_REPORT := $(EQCHECK_DIR)/report.json
 EQUIVALENCE_REPORT := $(EQCHECK_REPORT)
 
 $(EQCHECK_DIR)/inputs.md5: $(EQUIVALENCE_NETLIST) FORCE
-	$(call stamp,$(EQUIVALENCE_NETLIST) $(EQUIVALENCE_RTL) tools/eqcheck.yaml,$(LANES) $(SLOW_LIBS))
+	$(call stamp,$(EQUIVALENCE_NETLIST) $(EQUIVALENCE_RTL) tools/eqcheck.yaml,$(LANES) $(SLOW_LIBS) $(EQUIVALENCE_STAGES))
 
 $(EQCHECK_REPORT): $(EQCHECK_DIR)/inputs.md5
 	rm -rf $(EQCHECK_DIR)/in $@
@@ -29,9 +29,11 @@ $(EQCHECK_REPORT): $(EQCHECK_DIR)/inputs.md5
 	  --remove-port scan_out --threads $(THREADS) --findings $(EQCHECK_DIR)/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(EQUIVALENCE_RTL) 2>&1 | tee $(EQCHECK_DIR)/ref.log
 	perl -0pe 's/,\s*scan_out\s*\);/);/; s/^(\s*)output \[15:0\] scan_out;/$$1wire [15:0] scan_out;/m' \
 	  $(EQUIVALENCE_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	cp -r $(EQUIVALENCE_STAGES) $(EQCHECK_DIR)/in/stages
+	hints=; index=0; for stages in $(EQUIVALENCE_STAGES); do \
+	  index=$$((index + 1)); cp -r $$stages $(EQCHECK_DIR)/in/stages_$$index; hints="$$hints'in/stages_$$index', "; \
+	done; \
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' \
-	  tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	  -e "s|@HINTS@|$${hints%, }|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 
 # synthesis of the functional ECO's copy
