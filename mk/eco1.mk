@@ -101,9 +101,11 @@ eco1-bank-clock: $(ECO1_TREE)/applied
 	  BANK_CLOCK_CHECK=$(ECO1_TREE)/tb/vsr_bank_clock.sv BANK_CLOCK_DIR=$(ECO1_BUILD)/bank_clock
 
 # the ECO netlist against the patched RTL
+# Its new cones come from the ECO copy's synthesis and the rest from the
+# released one, so the stages of both guide the proof.
 eco1-equivalence: $(ECO1_NETLIST)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(ECO1_NETLIST) EQUIVALENCE_DIR=$(ECO1_BUILD)/equivalence \
-	  EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES=$(ECO1_SYNTH_DIR)/stages
+	  EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES="$(ECO1_SYNTH_DIR)/stages $(BUILD)/synth/stages"
 
 eco1-early: $(ECO1_DEF) $(ECO1_TREE)/applied
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO1_DEF) --out $(SIGNOFF_OUT)/early_eco1
