@@ -1,5 +1,9 @@
 include = ["signoff/vsr.limits.toml", "signoff/vsr.sources.toml"]
 design = "$eco1/tree/design_root.json"
+# The multipliers of the ECO netlist come from the released synthesis and
+# those of files.synth from the ECO copy's, and their proof outgrows the
+# default time-outs.
+patience = 8
 
 # build folders: the recovered database, which is the start, and the ECO
 # with its patched tree, each moved with -D NAME=FOLDER
