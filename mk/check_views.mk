@@ -90,7 +90,7 @@ $(1)-sdc: $(2)/$(TOP).v $(2)/$(TOP)_func.sdc $(2)/$(TOP)_shift.sdc
 endef
 
 # The ECO database's netlist is proved against the patched RTL.
-$(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VIEWS_DEF),$(VIEWS_SIGNOFF_RUN),EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES=$(ECO1_SYNTH_DIR)/stages))
+$(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VIEWS_DEF),$(VIEWS_SIGNOFF_RUN),EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES="$(ECO1_SYNTH_DIR)/stages $(BUILD)/synth/stages"))
 $(eval $(call view_checks,check-views-recovered,$(VIEWS_RECOVERED_DIR),$(CHECK_VIEWS_RECOVERED_DIR),$(VT_DEF),$(VIEWS_RECOVERED_SIGNOFF_RUN)))
 $(eval $(call view_checks,check-views-closed,$(VIEWS_CLOSED_DIR),$(CHECK_VIEWS_CLOSED_DIR),$(ECO_DEF),$(VIEWS_CLOSED_SIGNOFF_RUN)))
 
@@ -133,7 +133,7 @@ check-views-fault-liberty_clock check-views-fault-liberty_hold: check-views-faul
 check-views-fault-netlist: $(VIEWS_DIR)/$(TOP).v
 	$(MAKE_FAULT) --kind netlist --output $(FAULTS_DIR)/netlist.v
 	$(call expect_failure,$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FAULTS_DIR)/netlist.v EQUIVALENCE_DIR=$(FAULTS_DIR)/equivalence \
-	  EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES=$(ECO1_SYNTH_DIR)/stages,$(FAULTS_DIR)/netlist.log,netlist,)
+	  EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES="$(ECO1_SYNTH_DIR)/stages $(BUILD)/synth/stages",$(FAULTS_DIR)/netlist.log,netlist,)
 
 check-views-fault-gds: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF)
 	$(MAKE_FAULT) --kind gds --output $(FAULTS_DIR)/gds.gds
