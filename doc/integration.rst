@@ -29,12 +29,12 @@
 
 .. figures of the ECO level's sign-off run (signoff run signoff/vsr_eco1.toml --record, build of b060b03), which failed rtl
 
-.. |status_eco1| replace:: SIGNOFF FAIL, ``equiv`` and ``rtl`` differ at ``u_loader.state[0]`` (run ``eco1_signoff``); listed in ``signoff/pending``, so this database is not for the chip yet
-.. |setup_eco1| replace:: met at every corner (run ``eco1_signoff``); the flow reads +1.6 ps at SS
-.. |hold_eco1| replace:: met in both modes at both corners (run ``eco1_signoff``)
-.. |vt_eco1| replace:: 74.0% / 16.9% / 9.1% of cells, 71.4% / 18.0% / 10.6% of area (``make eco1-vt-mix``)
-.. |leakage_eco1| replace:: 1.685 mW, 0.138 mW of it standard cells (run ``eco1_signoff``)
-.. |cells_eco1| replace:: 65,671 synthesized from the patched RTL; 88,935 placed, 384 added and 36 removed
+.. |status_eco1| replace:: not signed off: ``equiv`` leaves 8 multiplier registers undecided (run ``eco1_equiv``), listed in ``signoff/pending``; every other check passed in run ``eco1_second`` or failed only on a stale pending row
+.. |setup_eco1| replace:: +9.7 ps at SS, +115.5 ps at TT, +132.6 ps at FF (run ``eco1_second``)
+.. |hold_eco1| replace:: +13.9 ps at FF, both modes (run ``eco1_second``)
+.. |vt_eco1| replace:: 74.0% / 16.8% / 9.2% of cells, 71.4% / 17.9% / 10.7% of area (``make eco1-vt-mix``)
+.. |leakage_eco1| replace:: 1.686 mW, 0.139 mW of it standard cells (run ``eco1_second``)
+.. |cells_eco1| replace:: 65,671 synthesized from the patched RTL; 88,930 placed, 377 added, 36 removed and 129 taken to SLVT in place
 
 LUZERN-VSR integration notes
 ============================
@@ -538,6 +538,10 @@ resets, the port budgets and the constraints are those of release 1.0.
    * - Placement
      - The new cells stand in the gaps of the recovered layout. No cell of
        the recovered database moves
+   * - Flavours
+     - 129 logic cells of the recovered database, on the paths that the
+       new loads slow, take the SLVT flavour in place (82 from LVT, 47 from
+       RVT). Footprint, pins and wires stay
    * - Clock tree
      - Each new flop hangs on the leaf clock net of the nearest flop that
        the same root or clock gate clocks in its unit. No clock cell is
@@ -551,8 +555,9 @@ resets, the port budgets and the constraints are those of release 1.0.
        is that of the recovered database
 
 Left alone: the outline, pins and pin order, macros and their clock gates,
-the power grid, the clock tree's cells and places, every unchanged cell and
-its flavour, and the wires of unchanged nets. Sign-off's ``frozen`` check
+the power grid, the clock tree's cells and places, the place of every
+unchanged cell and the flavour of all but those 129, and the wires of
+unchanged nets. Sign-off's ``frozen`` check
 holds the ECO database to these against the recovered one, with the 36
 removed gates and the 29 new flops listed by name.
 

@@ -17,11 +17,14 @@ Registers, ports and macro pins match by name. Each net gets a signature,
 its value over 16,384 random assignments of those leaves, and a register,
 clock gate, macro pin or output port whose input signature differs takes
 the cone of the new netlist. A gate of that cone is copied unless a net of
-the same function exists in the old cones of the changed inputs, off the
-paths to output ports and not behind a buffer that layout added. Gates of
-the old cones that drive nothing afterwards are removed. Register cones take
-the stream inputs behind the hold buffers that the recovered design already
-has there, as its own registers do.
+the old cones of the changed inputs, off the paths to output ports and not
+behind a buffer that layout added, has the same signature and a SAT miter
+over the shared leaves proves it equal. Gates of the old cones that drive
+nothing afterwards are removed. Register cones take the stream inputs
+behind the hold buffers that the recovered design already has there, as its
+own registers do. Before the edits are written, every rewired register
+input and port of the edited design is proved equal to the resynthesized
+netlist by a solver of its own, and the plan stops if one is not.
 
 The layout step places each new cell at the mean of its placed neighbours,
 legalizes them into the gaps with every start cell locked, hangs each new
@@ -31,8 +34,10 @@ clock domain just ahead of a flop of that domain. Repair may size the new
 cells and buffer nets that reach a new cell, while every start cell and
 every net between start cells is held. Only nets whose pins changed are
 routed again. One more repair round follows on the extracted wires where
-slack is still negative, and the new cells are then taken to slower
-flavours where every pin keeps 10 ps of setup slack.
+slack is still negative. After each repair, the logic cells of the start
+design on every path under the 8 ps margin take the SLVT flavour in place,
+registers and clock cells aside, and at the end the new cells are taken to
+slower flavours where every pin keeps 10 ps of setup slack.
 
 Attempts
 --------
@@ -137,15 +142,18 @@ every random assignment but not in a corner that random values seldom reach
 is wrong in that corner. The plan must prove each reused net, or copy the
 cone of a changed register whole, and the level must be made and judged
 again. The project's own proof (``make eco1-equivalence``) ended
-inconclusive after 2,401 s: 20 registers of its reference, which the
-reference's synthesis left unnamed, found no partner, and the tool
-suggested that the reset leaves them unset. A second proof with that
-setting (``unset_registers: chosen_after_reset``, outside the project's job
-file) ended inconclusive too, after 1,336 s. Its 20 unpaired registers are
-still to be named.
+inconclusive after 2,401 s, and again after 1,336 s with
+``unset_registers: chosen_after_reset`` outside the project's job file. The
+20 reference registers that it left unpaired are the unread bits of
+``u_blender.r3_scaled``, which synthesis drops and which the passing proofs
+of both released netlists leave unpaired too (the tool reads them as dead).
+The proof was inconclusive because of the same fault: with one next state
+different, the tool finds no relation between the registers. A proof of the
+ECO netlist against the resynthesized netlist, outside the project, names
+``u_loader.state[0]`` as the register whose data differs.
 
-Both misses stand in ``signoff/pending``. The level is not signed off, and
-release 1.0 stays the signed-off design.
+The first database was therefore not signed off, and it was made again as
+below.
 
 Figures of the run and of the project's own checks on the same build:
 
@@ -173,3 +181,145 @@ Figures of the run and of the project's own checks on the same build:
    * - Utilization
      - 66.9%
      - 67.0%
+
+
+Second database
+---------------
+
+The cone plan now proves each reused net (commit 4797f9f). On the same
+netlists it proves 44 of 48 candidates and refutes 4, all in the cone of
+``u_loader.state[0]``, and proves all 46 rewired register inputs. With
+``--trust-signatures``, the first database's rule, its own final proof
+fails on bad input as it should:
+
+.. code-block:: text
+
+   reuse candidates taken unproved: 46
+   rewired sinks proved equal to the new netlist: 45 of 46
+   proof failed u_loader.state[0]/D: differs
+
+The proved cone of ``u_loader.state[0]`` is slower than the wrong one, and
+the layout step ended at −28.7 ps. The stream inputs arrive 250 ps into the
+cycle and pass about 140 ps of hold buffers before any register cone, so
+the new cones behind them have little time, and their loads on the start
+design's nets slow start paths that repair may not touch. These layout
+steps followed, each on a copy of the recovered database, with the flow's
+slack at SS in ``func`` after routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 42
+
+   * - Change
+     - Setup, cells added
+     - Cause
+   * - Proved reuse, otherwise as the first database
+     - −28.7 ps, 374
+     - ``state[0]`` 7 gates behind the reused ``_096259_``; new loads on
+       the hold buffers' net and on ``_096259_`` slow start paths to
+       ``y_quotient`` (−23.6 ps) and ``near_we`` (−15.0 ps)
+   * - New cones take a branch buffer ahead of the hold buffers and reuse
+       no net that a port reaches
+     - −63.4 ps, 529
+     - copied cones run 11 gates from the port
+   * - Each loader register input as a select of cofactors (Shannon
+       expansion on all three stream inputs)
+     - −28.9 ps, 1,211
+     - 268 hold buffers ahead of the hold buffers, and start paths from
+       ``state[0]``, whose output the cofactors load
+   * - The same behind the hold buffers, buffers for shared start nets,
+       cofactors sharing equal nets
+     - −461 to −643 ps, 604 to 774
+     - cofactor cones 13 gates deep with selects behind them and x1 cells
+       at fanout 19; repair set those ends apart
+   * - Cofactors for ``state[0]`` alone, buffers for start registers with
+       many new loads, design repair first
+     - −29.5 to −100.6 ps, 317 to 493
+     - start path from ``state[0]`` through ``_096259_`` to ``near_we``
+   * - Proved reuse, and SLVT in place for the logic cells of start paths
+       under the margin
+     - +5.4 ps, 377
+     - closed; 129 start cells resized, 82 from LVT and 47 from RVT
+
+The last is what ``flow/eco1.tcl`` does since commit 96fc6ce. Hold ends at
++14.2 ps at FF. By the Liberty TT tables, the swaps add about 1.0 uW of
+leakage and the new cells about 0.5 uW.
+
+Sign-off of the second database
+-------------------------------
+
+The run ``eco1_second`` was ``signoff run signoff/vsr_eco1.toml -j 4
+--record`` on the build of commit 96fc6ce, beside a CI run, and took 2 h 42
+min. Its check lines are kept in ``runs/excerpts/eco1_signoff_second.txt``.
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 1494 s
+           error registers: 83 of 15427 registers' next states are undecided: u_blender.r1_product[10], ...
+   FAIL  rtl          7 of 8 items passed, 1995 s
+           fail pending/registers: nothing fails under the pending row vsr_eco1:rtl:registers: remove the row
+   FAIL  gatesim      24 of 25 items passed, 8864 s
+           fail pending/final/test=lost_mark: nothing fails under the pending row vsr_eco1:gatesim:final/test=lost_mark: remove the row
+   SIGNOFF FAIL vsr_eco1 (not signed off): 26 passed; failed: gatesim, rtl; open: equiv; ...
+
+The fault of the first database is gone. ``rtl`` and ``gatesim`` failed
+only because their pending rows, written for that fault, found nothing to
+cover, and the rows were removed. ``equiv`` no longer finds a register
+that differs, but leaves the products of the multipliers undecided: the ECO
+netlist keeps the released synthesis's multipliers and ``files.synth`` has
+those of the ECO copy's synthesis, and its solver ran out of time (its ABC
+step was stopped after about four minutes; alone and without a limit, the
+same step took 25 minutes and left part of the miter open). With
+``patience = 8`` in ``signoff/vsr_eco1.toml`` the same check (run
+``eco1_equiv``, ``--only equiv``) took 1,852 s and left 8 registers,
+``u_search.term_sq_lh[11]`` to ``[18]``, undecided. That stays in
+``signoff/pending``. The project's own proof of the ECO netlist against the
+patched RTL (``make eco1-equivalence``) passes in about three minutes once
+both syntheses' stages guide it (commit 976f02f), and so does the view
+check of the netlist.
+
+Mutants: 29 of 30 caught and 18 of 20 in control logic. Survivor 100 lies
+in the new logic (``vsr_loader.sv``, ``marked_taken = (state == START)``
+with bit 0 of ``START`` inverted, which compares with ``IDLE``). A bench
+case with a marked moving slab one beat long, run outside the project,
+passed on the RTL and did not catch it, so this survivor still wants a
+better test. Survivor 102 (``u_gather``) and 26 are in the released logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recovered design (release run of 1.0)
+     - Second ECO database (``eco1_second``)
+   * - Setup, ``func``, SS / TT / FF
+     - +3.2 ps at SS
+     - +9.7 / +115.5 / +132.6 ps (``slack`` 36 of 36)
+   * - Hold, both modes
+     - +13.9 ps at FF
+     - +13.9 ps at FF
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 19,111 flavour swaps
+     - 377, 36, 0, 129; 738 (``frozen`` 7 of 7, ``goals`` 8 of 8)
+   * - RVT / LVT / SLVT of cells
+     - 74.0% / 16.9% / 9.1%
+     - 74.0% / 16.8% / 9.2% (``make eco1-vt-mix``)
+   * - Leakage at TT
+     - 1.684 mW (standard cells 0.137 mW)
+     - 1.686 mW (standard cells 0.139 mW), goal at most 1.69 mW
+   * - Static drop, VDD / VSS
+     - 1.66% / 1.53%
+     - 1.66% / 1.53%
+   * - DRC, LVS, routing
+     - clean
+     - clean (101 of 504 windows), LVS 7 of 7, routing 6 of 6
+   * - Utilization
+     - 66.9%
+     - 67.0%
+
+The views of this database (``make views``) pass the LEF, netlist, GDS and
+SDC checks. The Liberty check fails on one port: the SS view is 3.8 ps
+optimistic on the setup of ``m_blend_tready`` (rise) and the FF view 1.6 ps
+(fall), against 1.3 ps allowed; its cause is not yet found, and it stands in
+``signoff/pending``. The damaged-copy checks of the views
+(``make check-views-faults``) were not run on this build.
+
