@@ -23,7 +23,7 @@ VIEW_TOLERANCE_PS := 1.0
 VIEW_PESSIMISM_SHARE := 0.01
 GDS_OUTLINE_LAYER := 235/5
 
-.PHONY: check-views check-views-recovered check-views-closed check-views-faults
+.PHONY: check-views check-views-recovered check-views-closed check-views-faults probe-output-arc
 
 # Every check runs, even when an earlier one fails.
 check_views_steps = lef liberty netlist gds sdc
@@ -146,3 +146,13 @@ check-views-fault-sdc_unmatched check-views-fault-sdc_unconstrained: check-views
 	LIBERTY_FILES="$(SLOW_LIBS)" NETLIST=$(VIEWS_DIR)/$(TOP).v SDC_FILE=$(FAULTS_DIR)/$*.sdc \
 	  sta -no_splash -exit scripts/check_views/check_sdc.tcl > $(FAULTS_DIR)/$*_sta.log 2>&1
 	$(call expect_failure,$(PYTHON) scripts/check_views/check_sdc.py $(FAULTS_DIR)/$*_sta.log $*,$(FAULTS_DIR)/$*.log,$*,$(if $(filter sdc_unmatched,$*),s_vol_tvaild,scan_out[0] is unconstrained))
+
+# The timing model of one full adder whose worst path runs through the cell's
+# CON to SN arc, against the timer's own figure. It fails while the model
+# leaves such paths out.
+probe-output-arc:
+	@mkdir -p $(BUILD)/probes
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBS="$(SLOW_LIBS)" MODEL=$(BUILD)/probes/output_arc.lib \
+	  $(RUN_PNR) scripts/probes/output_arc.tcl > $(BUILD)/probes/output_arc.log 2>&1; \
+	  status=$$?; grep '^output_arc:' $(BUILD)/probes/output_arc.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^output_arc: pass' $(BUILD)/probes/output_arc.log; then exit 1; fi
