@@ -466,7 +466,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
    task automatic run_pair(int id);
      send_pair(id);
      wait_finished();
-@@ -2106,6 +2310,361 @@
+@@ -2106,6 +2310,377 @@
      check_status_all();
    endtask
  
@@ -555,6 +555,22 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
 +    expect_accepted_before_end(sixth, fifth);
 +    check_status_all();
 +    reg_write(ADDR_STATUS, 32'h0000_0F00);
++
++    // a moving slab one beat too long, whose mark is first offered while its
++    // descriptor waits, so that only the taken mark starts the segment
++    first = new_pair(CASE_FLAT, -1, MOVING_BEATS + 1);
++    second = new_pair(CASE_CONV_FAST);
++    send_descriptor_only(first);
++    wait_accepted(first);
++    wait_core_cycles(4);
++    if (load_state != LOAD_WAIT || core_cycle < load_window) fail("testbench order: the descriptor was not waiting for its mark");
++    send_volume_only(first);
++    send_pair(second);
++    wait_finished();
++    expect_outcome(first, FLAG_LONG, MOVING_BEATS, 1 + FIXED_BEATS);
++    expect_clean(second);
++    if (pairs[first].mark_wait_cycles != 0) fail("testbench order: the mark of the long slab was held back");
++    check_status_all();
 +
 +    // two in a row, each descriptor waiting for its pair
 +    first = lost_pair(CASE_CONV_FAST);
@@ -828,7 +844,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
    function automatic bit [CASES-1:0] test_cases(string name);
      bit [CASES-1:0] needed = '0;
      case (name)
-@@ -2128,7 +2687,7 @@
+@@ -2128,7 +2703,7 @@
        end
        "reset_sweep": needed[CASE_NEGATIVE] = 1;
        "errors": needed = '1;
@@ -837,7 +853,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
          needed[CASE_CONV_FAST] = 1;
          needed[CASE_NEGATIVE] = 1;
          needed[CASE_FLAT] = 1;
-@@ -2208,6 +2767,17 @@
+@@ -2208,6 +2783,17 @@
      descriptor_delay = -1;
      blend_sink_hold = 0;
      record_sink_hold = 0;
@@ -855,7 +871,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
      reg_clock_stopped = 0;
      reg_entering = 0;
      reg_low_edges = 0;
-@@ -2274,6 +2844,10 @@
+@@ -2274,6 +2860,10 @@
      #(RESET_LENGTH);
      rst_core_n = 1;
      rst_reg_n = 1;
@@ -866,7 +882,7 @@ diff -ruN a/tb/vsr_tb.sv b/tb/vsr_tb.sv
      reg_read(ADDR_ID, value);
      lanes = int'(value[7:0]);
      if (lanes != 2 && lanes != 4) fail($sformatf("ID reports %0d lanes", lanes));
-@@ -2291,12 +2865,17 @@
+@@ -2291,12 +2881,17 @@
        "errors": test_errors();
        "framing": test_framing();
        "recovery": test_recovery();
@@ -965,6 +981,7 @@ diff -ruN a/tb/vsr_tb_pkg.sv b/tb/vsr_tb_pkg.sv
      bank_idle_cycles.push_back(0);
      bank_idle_edges.push_back(0);
      bank_idle_start.push_back(-1.0);
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -65,7 +65,8 @@
