@@ -24,7 +24,7 @@
 .. |setup_recovered| replace:: +3.2 ps (run ``vt_recovery_release``)
 .. |hold_recovered| replace:: +13.9 ps at FF (run ``vt_recovery_release``)
 .. |status_closed| replace:: SIGNOFF PASS (run ``signoff_release``)
-.. |views_result| replace:: On the databases of the release run of 1.0 the five checks passed at both released levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build). The views of the functional ECO were built from its database of b060b03, which is not for the chip yet. Their LEF check passed; the other checks had not ended or not run.
+.. |views_result| replace:: On the databases of the release run of 1.0 the five checks passed at both released levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build). The views of the functional ECO, built from its database of 96fc6ce, passed the LEF, netlist, GDS and SDC checks and every damaged copy was rejected. Their Liberty check fails on the setup of ``m_blend_tready`` only, for the reason given above.
 .. |status_recovered| replace:: SIGNOFF PASS (run ``vt_recovery_release``)
 
 .. figures of the ECO level's sign-off run (signoff run signoff/vsr_eco1.toml --record, build of b060b03), which failed rtl
@@ -664,5 +664,15 @@ out the clock uncertainty. Their delays (clock to output, the
 so the chip's own derates apply to them as to any cell. Each pin's
 capacitance is the whole net inside the block, so ``s_vol_tlast``, whose
 port drives a long net to its buffer, reads 11.1 fF.
+
+The models leave out paths through an arc from one output of a cell to
+another, such as the carry-to-sum arc of a full adder. The worst paths of
+``m_blend_tready`` pass such an arc, so the functional ECO's models give
+that pin a setup 3.8 ps too small at SS (rising input) and 1.6 ps at FF
+(falling input). Chip timing with these models must add 4 ps to the setup
+of ``m_blend_tready`` at SS and 2 ps at FF. The block meets the pin's
+budget with 24.6 ps to spare at SS, so a chip that keeps to the budget is
+not affected. The check compares 26 sampled ports, and the ports outside
+the sample were not compared.
 
 |views_result|

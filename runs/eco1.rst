@@ -319,7 +319,65 @@ better test. Survivor 102 (``u_gather``) and 26 are in the released logic.
 The views of this database (``make views``) pass the LEF, netlist, GDS and
 SDC checks. The Liberty check fails on one port: the SS view is 3.8 ps
 optimistic on the setup of ``m_blend_tready`` (rise) and the FF view 1.6 ps
-(fall), against 1.3 ps allowed; its cause is not yet found, and it stands in
-``signoff/pending``. The damaged-copy checks of the views
-(``make check-views-faults``) were not run on this build.
+(fall), against 1.3 ps allowed. Its cause is in the next section, and it
+stands in ``signoff/pending``. The damaged-copy checks of the views (``make
+check-views-faults``), run later on the same build, rejected each of the
+eight damaged copies.
 
+
+Open items after the second sign-off
+------------------------------------
+
+Mutant 100 survived because the bench offered each marked beat before the
+loader waited in ``START``. Under the mutant a marked beat that is held
+back in ``IDLE`` restarts the segment count, and the beat taken later in
+``START`` restarts nothing, so both designs reached the same segment state.
+The lost-mark run (commit f53c688) now keeps the volume stream idle until
+the descriptor has been taken and waits, and then sends a marked moving
+slab of 2,305 beats, its fixed slab and a clean pair. The first pair must
+end ``long_slab`` with 2,304 beats loaded and 769 discarded, and the second
+clean. Under the mutant the moving slab reads as an unmarked segment of
+exactly 2,304 beats, its fixed slab completes a lost pair, and the next
+descriptor is retired. The run ``eco1_m100`` (``--only
+design,bench,coverage,mutants`` on the patched copy with the new case)
+caught 29 of 30 mutants and 19 of 20 in control logic, mutant 100 by
+``test=lost_mark``. The mutant made by hand fails the bench alone, and the
+previous bench passes on it:
+
+.. code-block:: text
+
+   fail run/test=lost_mark: BENCH FAIL at 51912.441 ns: s_vol_tready is 0 with s_vol_tuser 1, expected 1 (load state 1)
+
+Survivors 26 and 102 lie in released logic and are unchanged.
+
+The eight undecided registers of ``equiv`` are the middle product bits of
+the 11 x 11 multiplier that forms ``u_search.term_sq_lh``. The check proves
+each register's next state by SAT with a conflict limit that patience
+scales. Its remaining miter in run ``eco1_equiv`` (2,438 AND nodes over the
+eight outputs) was given to the same solver alone with four times the
+conflict limit of patience 8 (200,000). It proved one output after 77,865
+conflicts and left seven undecided after 955 s. Middle multiplier bits of
+two different structures grow far faster than that limit, so more patience
+does not decide them. The ECO netlist keeps the released synthesis's
+multiplier, and ``files.synth`` is the ECO copy's synthesis, which
+sign-off's own help asks for after a functional change. The row in
+``signoff/pending`` therefore starts with ``tool:``. The project's proof of
+the ECO netlist against the patched RTL (``make eco1-equivalence``) stands
+in, and sign-off's ``rtl`` passes on the same netlist.
+
+The Liberty view check fails on ``m_blend_tready`` because the layout
+tool's timing model leaves out paths through an output-to-output arc. The
+port's worst rising path at SS runs into ``u_blender.fill[0]`` through the
+CON to SN arc of the full adder ``_096136_``. With the model's constraints
+in the layout tool's own timer, that path gives a setup of -7.4 ps at zero
+slews, while the model's table reads -11.0 ps there. Disabling the CON to
+SN arcs of every full adder in the session left the model's tables
+unchanged. The failing FF item, a falling input, runs through the same arc
+of ``_096186_``. ``make probe-output-arc`` shows the gap on one adder
+(model 106.4 ps against 220.9 ps from the timer). The other sampled items
+agree within their bounds, and OpenSTA's and OpenROAD's timing models,
+which take the path, write scalar constraints and miss by more, so the
+views stay as written and the error is stated in the integration notes.
+The sign-off timer, loaded as sign-off loads it, reads +24.6 ps of slack on
+this path at the interface's budget, so a chip that keeps to the budget is
+not affected.

@@ -31,3 +31,5 @@ vt_recovery_release,ddae562,vt_recovery,3.2,0,13.9,0,0,13291.0,88589,same releas
 eco1_signoff,b060b03,eco1,1.6,0,15.7,0,0,13331.4,88935,"signoff run signoff/vsr_eco1.toml --record on the build of b060b03; SIGNOFF FAIL so far: equiv, rtl and gatesim (test=lost_mark on the ECO netlist) fail at u_loader.state[0] (a reused net agrees with the new cone only on random values); slack 36/36, frozen 7/7, LVS, IR, coverage, bench, electrical pass; gatesim, mutants, DRC, routing, goals and record not ended when recorded; 384 cells added, 36 removed, 0 moved; RVT/LVT/SLVT 74.0/16.9/9.1%; leakage TT 1.685 mW; wns and hold are the flow's own"
 eco1_second,96fc6ce,eco1,9.7,0,13.9,0,0,13331.0,88930,"signoff run signoff/vsr_eco1.toml -j 4 --record on the build of 96fc6ce (second ECO database: every reused net proved; 129 start cells to SLVT in place); SIGNOFF FAIL: rtl and gatesim only on stale pending rows (nothing failed under them), equiv open with 83 multiplier registers undecided; 26 checks passed; 377 cells added, 36 removed, 0 moved, 129 resized, 738 nets rerouted; RVT/LVT/SLVT 74.0/16.8/9.2%; leakage TT 1.686 mW; IR 1.66% VDD 1.53% VSS; mutants 29/30 (18/20 control)"
 eco1_equiv,96fc6ce,eco1,,,,,,,,"signoff run --only equiv with patience = 8 on the same build; 8 registers undecided (u_search.term_sq_lh[11] to [18]), none differs; 1852 s"
+eco1_m100,f53c688,eco1,,,,,,,,"signoff run signoff/vsr_eco1.toml --only design,bench,coverage,mutants on a patched copy with the new lost-mark case (committed as f53c688); bench 16 of 16; coverage 99.8% lines 98.9% branches; mutants 29 of 30, control 19 of 20; mutant 100 caught by test=lost_mark; survivors 26 and 102"
+eco1_views_faults,96fc6ce,views,,,,,,,,"make check-views-faults on the ECO views of the build of 96fc6ce: each of eight damaged copies rejected"
