@@ -152,35 +152,43 @@ model-test:
 	python3 -m unittest discover -s model
 
 # Each step of CI runs even where an earlier one failed, and the count comes
-# from the steps themselves. The simulations and the layout flow need nothing
-# of each other, so they run as two groups side by side, and each log is
-# printed once both are done. Each equivalence proof follows the
-# simulations and waits for the layout step that makes its netlist, so that
-# no two makes build one stage at once; it fails unrun where that step
-# failed.
+# from the steps themselves. Three groups run side by side: the simulations
+# and then the equivalence proofs, the layout chain of the three levels, and
+# the checks of each level's layout. A proof or a check waits for the layout
+# step that makes its input, so that no two makes build one stage at once,
+# and it fails unrun where that step failed. Each log is printed once all
+# groups are done.
 CI_SIM_STEPS := model-test bench eco1-bench xcheck bank-clock eco1-xcheck eco1-bank-clock
 CI_PROOF_STEPS := equivalence:eco vt-equivalence:vt-recovery eco1-equivalence:eco1
-CI_LAYOUT_STEPS := eco early check-chains vt-mix vt-mix-eco check-route check-clock scan-sim \
-  vt-recovery vt-mix-recovery vt-early eco1 eco1-early eco1-scan-sim eco1-vt-mix eco1-chains
-CI_STEPS := $(CI_SIM_STEPS) $(foreach step,$(CI_PROOF_STEPS),$(firstword $(subst :, ,$(step)))) $(CI_LAYOUT_STEPS)
+CI_LAYOUT_STEPS := eco vt-recovery eco1
+CI_CHECK_STEPS := early:eco check-chains:eco vt-mix:eco vt-mix-eco:eco check-route:eco check-clock:eco scan-sim:eco \
+  vt-mix-recovery:vt-recovery vt-early:vt-recovery \
+  eco1-early:eco1 eco1-scan-sim:eco1 eco1-vt-mix:eco1 eco1-chains:eco1
+ci_names = $(foreach pair,$(1),$(firstword $(subst :, ,$(pair))))
+CI_STEPS := $(CI_SIM_STEPS) $(call ci_names,$(CI_PROOF_STEPS)) $(CI_LAYOUT_STEPS) $(call ci_names,$(CI_CHECK_STEPS))
 CI_DIR := build/ci
 
 define ci_step
 if $(MAKE) $(1) > $(CI_DIR)/$(1).log 2>&1; then echo pass > $(CI_DIR)/$(1).result; else echo fail > $(CI_DIR)/$(1).result; fi
 endef
 
+# argument: pairs of step and awaited layout step
+define ci_after
+for pair in $(1); do \
+  step=$${pair%%:*}; awaited=$${pair##*:}; \
+  while [ ! -e $(CI_DIR)/$$awaited.result ]; do sleep 20; done; \
+  if [ "$$(cat $(CI_DIR)/$$awaited.result)" = pass ]; then $(call ci_step,$$step); \
+  else echo "not run: $$awaited failed" > $(CI_DIR)/$$step.log; echo fail > $(CI_DIR)/$$step.result; fi; \
+done
+endef
+
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); \
-	( for step in $(CI_SIM_STEPS); do $(call ci_step,$$step); done; \
-	  for pair in $(CI_PROOF_STEPS); do \
-	    step=$${pair%%:*}; awaited=$${pair##*:}; \
-	    while [ ! -e $(CI_DIR)/$$awaited.result ]; do sleep 20; done; \
-	    if [ "$$(cat $(CI_DIR)/$$awaited.result)" = pass ]; then $(call ci_step,$$step); \
-	    else echo "not run: $$awaited failed" > $(CI_DIR)/$$step.log; echo fail > $(CI_DIR)/$$step.result; fi; \
-	  done ) & \
-	( for step in $(CI_LAYOUT_STEPS); do $(call ci_step,$$step); done ); \
+	( for step in $(CI_SIM_STEPS); do $(call ci_step,$$step); done; $(call ci_after,$(CI_PROOF_STEPS)) ) & \
+	( for step in $(CI_LAYOUT_STEPS); do $(call ci_step,$$step); done ) & \
+	( $(call ci_after,$(CI_CHECK_STEPS)) ); \
 	wait; \
 	passed=0; failed=0; missed=; \
 	for step in $(CI_STEPS); do \
