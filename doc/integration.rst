@@ -672,7 +672,8 @@ that pin a setup 3.8 ps too small at SS (rising input) and 1.6 ps at FF
 (falling input). Chip timing with these models must add 4 ps to the setup
 of ``m_blend_tready`` at SS and 2 ps at FF. The block meets the pin's
 budget with 24.6 ps to spare at SS, so a chip that keeps to the budget is
-not affected. The check compares 26 sampled ports, and the ports outside
-the sample were not compared.
+not affected. Every input's setup table of the SS model was compared with
+the layout tool's timer at zero slews, and no other input differs by more
+than 1 ps. Clock-to-output arcs were compared on the 26 sampled ports only.
 
 |views_result|

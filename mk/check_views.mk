@@ -23,7 +23,7 @@ VIEW_TOLERANCE_PS := 1.0
 VIEW_PESSIMISM_SHARE := 0.01
 GDS_OUTLINE_LAYER := 235/5
 
-.PHONY: check-views check-views-recovered check-views-closed check-views-faults probe-output-arc
+.PHONY: check-views check-views-recovered check-views-closed check-views-faults probe-output-arc check-views-inputs
 
 # Every check runs, even when an earlier one fails.
 check_views_steps = lef liberty netlist gds sdc
@@ -93,6 +93,20 @@ endef
 $(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VIEWS_DEF),$(VIEWS_SIGNOFF_RUN),EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES="$(ECO1_SYNTH_DIR)/stages $(BUILD)/synth/stages"))
 $(eval $(call view_checks,check-views-recovered,$(VIEWS_RECOVERED_DIR),$(CHECK_VIEWS_RECOVERED_DIR),$(VT_DEF),$(VIEWS_RECOVERED_SIGNOFF_RUN)))
 $(eval $(call view_checks,check-views-closed,$(VIEWS_CLOSED_DIR),$(CHECK_VIEWS_CLOSED_DIR),$(ECO_DEF),$(VIEWS_CLOSED_SIGNOFF_RUN)))
+
+# Every input's setup in the ECO's SS model, at the tables' first index,
+# against the layout tool's own timer on the same database, parasitics and
+# constraints. It reaches the ports that the sampled check leaves out.
+check-views-inputs: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_model.sdc $(ECO1_DB)
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	$(PYTHON) scripts/check_views/check_input_setup.py --liberty $(VIEWS_DIR)/$(TOP)_ss.lib --sdc $(VIEWS_DIR)/$(TOP)_model.sdc \
+	  --ports $(CHECK_VIEWS_DIR)/input_ports.tsv
+	INPUT_DB=$(ECO1_DB) VIEW_LIBS="$(SLOW_LIBS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef MODEL_SDC=$(VIEWS_DIR)/$(TOP)_model.sdc \
+	  PORTS_FILE=$(CHECK_VIEWS_DIR)/input_ports.tsv REPORT_FILE=$(CHECK_VIEWS_DIR)/input_setup.txt \
+	  $(RUN_PNR) scripts/check_views/input_setup.tcl > $(CHECK_VIEWS_DIR)/input_setup.log 2>&1
+	$(PYTHON) scripts/check_views/check_input_setup.py --liberty $(VIEWS_DIR)/$(TOP)_ss.lib --sdc $(VIEWS_DIR)/$(TOP)_model.sdc \
+	  --timer $(CHECK_VIEWS_DIR)/input_setup.txt --tolerance-ps $(VIEW_TOLERANCE_PS) > $(CHECK_VIEWS_DIR)/input_setup_check.log 2>&1; \
+	  status=$$?; cat $(CHECK_VIEWS_DIR)/input_setup_check.log; exit $$status
 
 # damaged copies
 # Each fault must make its check fail and be named in the check's output.

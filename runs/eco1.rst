@@ -375,7 +375,11 @@ SN arcs of every full adder in the session left the model's tables
 unchanged. The failing FF item, a falling input, runs through the same arc
 of ``_096186_``. ``make probe-output-arc`` shows the gap on one adder
 (model 106.4 ps against 220.9 ps from the timer). The other sampled items
-agree within their bounds, and OpenSTA's and OpenROAD's timing models,
+agree within their bounds, and ``make check-views-inputs``, which holds
+each of the 408 input setup tables of the SS model to the timer at zero
+slews, finds only ``m_blend_tready`` rising (3.6 ps optimistic). The two
+resets, bounded by ``set_max_delay``, are left out of it, and outputs
+outside the sample were not compared. OpenSTA's and OpenROAD's timing models,
 which take the path, write scalar constraints and miss by more, so the
 views stay as written and the error is stated in the integration notes.
 The sign-off timer, loaded as sign-off loads it, reads +24.6 ps of slack on

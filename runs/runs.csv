@@ -33,3 +33,4 @@ eco1_second,96fc6ce,eco1,9.7,0,13.9,0,0,13331.0,88930,"signoff run signoff/vsr_e
 eco1_equiv,96fc6ce,eco1,,,,,,,,"signoff run --only equiv with patience = 8 on the same build; 8 registers undecided (u_search.term_sq_lh[11] to [18]), none differs; 1852 s"
 eco1_m100,f53c688,eco1,,,,,,,,"signoff run signoff/vsr_eco1.toml --only design,bench,coverage,mutants on a patched copy with the new lost-mark case (committed as f53c688); bench 16 of 16; coverage 99.8% lines 98.9% branches; mutants 29 of 30, control 19 of 20; mutant 100 caught by test=lost_mark; survivors 26 and 102"
 eco1_views_faults,96fc6ce,views,,,,,,,,"make check-views-faults on the ECO views of the build of 96fc6ce: each of eight damaged copies rejected"
+eco1_views_inputs,96fc6ce,views,,,,,,,,"make check-views-inputs on the ECO views of the build of 96fc6ce: 408 input setup tables of the SS model against the layout tool's timer at zero slews; only m_blend_tready rising optimistic (model -10.97 ps, timer -7.39 ps); resets under set_max_delay left out"
