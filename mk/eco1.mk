@@ -38,6 +38,29 @@ $(ECO1_SYNTH_DIR)/inputs.md5: $(ECO1_TREE)/applied FORCE
 $(ECO1_SYNTH): $(ECO1_SYNTH_DIR)/inputs.md5
 	$(RUN_SYNTH_ECO1) 2>&1 | tee $(ECO1_SYNTH_DIR)/synth.log
 
+# the level's synthesis netlist: the released synthesis with the same change
+# The changed cones of the ECO copy's synthesis are planned against the
+# released netlist and applied to it as the layout's plan is applied to the
+# recovered database. Every unchanged cell, the multipliers among them, is
+# then the one that the ECO database holds, so that equivalence compares
+# like structures, and sign-off proves this netlist against the patched RTL.
+ECO1_NETLIST_DIR := $(ECO1_BUILD)/netlist
+ECO1_PATCHED := $(ECO1_NETLIST_DIR)/$(TOP).v
+
+.PHONY: eco1-netlist
+
+eco1-netlist: $(ECO1_PATCHED)
+
+$(ECO1_NETLIST_DIR)/inputs.md5: $(SYNTH_NETLIST) $(ECO1_SYNTH) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(ECO1_SYNTH) scripts/eco_cones.py flow/eco1_netlist.tcl,$(SLOW_LIBS))
+
+$(ECO1_PATCHED): $(ECO1_NETLIST_DIR)/inputs.md5
+	python3 scripts/eco_cones.py $(addprefix --lib ,$(SLOW_LIBS)) --keep-register-kinds --start $(SYNTH_NETLIST) \
+	  --synth $(ECO1_SYNTH) --tcl $(ECO1_NETLIST_DIR)/edits.tcl --report $(ECO1_NETLIST_DIR)/cones.rpt
+	head -11 $(ECO1_NETLIST_DIR)/cones.rpt
+	INPUT_NETLIST=$(SYNTH_NETLIST) ECO_EDITS=$(ECO1_NETLIST_DIR)/edits.tcl OUTPUT_NETLIST=$@ \
+	  $(RUN_PNR) flow/eco1_netlist.tcl 2>&1 | tee $(ECO1_NETLIST_DIR)/netlist.log
+
 # the changed cones against the recovered netlist
 ECO1_STAGE := $(ECO1_BUILD)/eco
 ECO1_EDITS := $(ECO1_STAGE)/edits.tcl
@@ -49,7 +72,7 @@ ECO1_CHAINS := $(ECO1_STAGE)/scan_chains.tsv
 
 .PHONY: eco1 eco1-edits
 
-eco1: $(ECO1_DB) $(ECO1_GDS)
+eco1: $(ECO1_DB) $(ECO1_GDS) $(ECO1_PATCHED)
 eco1-edits: $(ECO1_EDITS)
 
 $(ECO1_STAGE)/edits.md5: $(VT_NETLIST) $(ECO1_SYNTH) FORCE
@@ -107,7 +130,7 @@ eco1-equivalence: $(ECO1_NETLIST)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(ECO1_NETLIST) EQUIVALENCE_DIR=$(ECO1_BUILD)/equivalence \
 	  EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES="$(ECO1_SYNTH_DIR)/stages $(BUILD)/synth/stages"
 
-eco1-early: $(ECO1_DEF) $(ECO1_TREE)/applied
+eco1-early: $(ECO1_DEF) $(ECO1_PATCHED) $(ECO1_TREE)/applied
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO1_DEF) --out $(SIGNOFF_OUT)/early_eco1
 
 eco1-scan-sim: $(ECO1_NETLIST) $(ECO1_CHAINS)

@@ -405,6 +405,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--budget", type=int, default=200000, help="conflicts for each proof")
+    parser.add_argument("--keep-register-kinds", action="store_true",
+                        help="give new registers the new netlist's cell, not its scan twin (for a netlist before scan)")
     parser.add_argument("--trust-signatures", action="store_true",
                         help="reuse nets on equal signatures without a proof; the final proof then still runs")
     arguments = parser.parse_args()
@@ -677,7 +679,7 @@ def main():
         out.write("proc eco_cell {master name} {\n  set inst [odb::dbInst_create $::eco_block [$::eco_db findMaster $master] $name]\n  lappend ::eco_added $name\n  return $inst\n}\n")
         out.write("set eco_added {}\n")
         for name, (kind, pins) in new_registers.items():
-            scan_kind = re.sub(r"^DFFHQNx\d+", "SDFHx1", kind)
+            scan_kind = kind if arguments.keep_register_kinds else re.sub(r"^DFFHQNx\d+", "SDFHx1", kind)
             out.write(f"set inst [eco_cell {scan_kind} {{{escape(synth.real_name[name])}}}]\n")
             out.write(f"[$inst findITerm QN] connect [eco_net {{{arguments.prefix}q_{plain(name)}}}]\n")
             source = clock_source(synth, pins["CLK"])

@@ -1,18 +1,16 @@
 include = ["signoff/vsr.limits.toml", "signoff/vsr.sources.toml"]
 design = "$eco1/tree/design_root.json"
-# The multipliers of the ECO netlist come from the released synthesis and
-# those of files.synth from the ECO copy's, and their proof outgrows the
-# default time-outs.
-patience = 8
-
 # build folders: the recovered database, which is the start, and the ECO
 # with its patched tree, each moved with -D NAME=FOLDER
 [vars]
 recovery = "build/vsr_vt"
 eco1 = "build/vsr_eco1"
 
+# files.synth is the released synthesis netlist with the change applied: the
+# changed cones of the patched RTL's synthesis brought into it by the same
+# plan as into the layout (make eco1-netlist).
 [files]
-synth = "$eco1/synth/vsr_top.v"
+synth = "$eco1/netlist/vsr_top.v"
 def = "$eco1/eco/vsr_top.def"
 gds = "$eco1/eco/vsr_top.gds"
 
@@ -112,7 +110,7 @@ names = [
 ]
 reason = "Descriptor bits 63 to 18 are reserved and ignored."
 
-# The patched RTL resynthesized is the design's logic.
+# The released synthesis with the change applied is the design's logic.
 [[goal]]
 figure = "logic_cells"
 max = 120000
