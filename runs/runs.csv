@@ -34,3 +34,5 @@ eco1_equiv,96fc6ce,eco1,,,,,,,,"signoff run --only equiv with patience = 8 on th
 eco1_m100,f53c688,eco1,,,,,,,,"signoff run signoff/vsr_eco1.toml --only design,bench,coverage,mutants on a patched copy with the new lost-mark case (committed as f53c688); bench 16 of 16; coverage 99.8% lines 98.9% branches; mutants 29 of 30, control 19 of 20; mutant 100 caught by test=lost_mark; survivors 26 and 102"
 eco1_views_faults,96fc6ce,views,,,,,,,,"make check-views-faults on the ECO views of the build of 96fc6ce: each of eight damaged copies rejected"
 eco1_views_inputs,96fc6ce,views,,,,,,,,"make check-views-inputs on the ECO views of the build of 96fc6ce: 408 input setup tables of the SS model against the layout tool's timer at zero slews; only m_blend_tready rising optimistic (model -10.97 ps, timer -7.39 ps); resets under set_max_delay left out"
+eco1_netlist,d2baf33,eco1,,,,,,,66891,"make eco1-netlist: cone plan of the ECO copy's synthesis against the released synthesis netlist (17 changed sinks, 29 new registers, 214 gates copied, 35 left without load, 46 of 46 rewired sinks proved), applied to it: 66683 cells to 66891; two damaged plans (a removed cell that does not exist, a copied cell's input left open) each stop the script with an error and no netlist"
+eco1_equiv_patched,d2baf33,eco1,,,,,,,,"signoff run signoff/vsr_eco1.toml --only equiv with files.synth the patched released netlist, on the ECO layout of the same build: equiv 6 of 6 in 86 s, with the configuration's patience 8 of that time (with the ECO copy's synthesis as files.synth the same patience left 8 of 15427 registers undecided, run eco1_equiv); the release run judges it at the default time-outs"
