@@ -385,3 +385,56 @@ views stay as written and the error is stated in the integration notes.
 The sign-off timer, loaded as sign-off loads it, reads +24.6 ps of slack on
 this path at the interface's budget, so a chip that keeps to the budget is
 not affected.
+
+The level's synthesis netlist
+-----------------------------
+
+Since commit d2baf33 ``files.synth`` of ``vsr_eco1`` is no longer the ECO
+copy's synthesis but the released synthesis netlist with the change
+applied (``make eco1-netlist``). ``scripts/eco_cones.py`` plans the changed
+cones of the ECO copy's synthesis against the released synthesis netlist,
+as it plans them against the recovered netlist for the layout, with new
+registers kept as the synthesis's plain flops (``--keep-register-kinds``),
+and ``flow/eco1_netlist.tcl`` applies the plan to that netlist. On the build
+of d2baf33 (run ``eco1_netlist``):
+
+.. code-block:: text
+
+   start netlist: 66683 cells; new netlist: 66027 cells
+   changed sinks: 17
+   new registers: 29
+   cells copied: 214
+   cells of the start design left without load: 35
+   reuse candidates proved: 49
+   reuse candidates refuted: 4
+   rewired sinks proved equal to the new netlist: 46 of 46
+   eco1 netlist: 66683 cells, 243 added, 35 removed, 35 nets removed, 66891 cells
+
+The changed sinks, new registers and cell counts are those of the layout's
+plan, whose 214 copied gates and 29 registers the ECO database holds. Every
+unchanged cell of this netlist, the multipliers among them, is then a cell of
+the released synthesis, as in the ECO database, so sign-off's ``equiv``
+compares like structures. Run ``eco1_equiv_patched``, ``signoff run
+signoff/vsr_eco1.toml --only equiv`` with this netlist as ``files.synth`` on
+the ECO layout of the same build (the configuration still had ``patience =
+8`` then):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 86 s
+           note: nothing fails under the pending row vsr_eco1:equiv:registers in signoff 1.6d: remove the row if its fault is mended
+
+The ``tool:`` row and the eightfold time-outs are removed. The patched RTL
+stays the level's design, so ``rtl`` still holds the ECO netlist to it, and
+the patched RTL's synthesis stays the source of the copied cones. Two
+damaged plans were given to ``flow/eco1_netlist.tcl``, one naming a cell to
+remove that does not exist and one leaving an input of a copied cell open;
+each stopped the script with an error and wrote no netlist:
+
+.. code-block:: text
+
+   Error: eco1_netlist.tcl, 59 eco1 netlist: no cell _112629_nonexistent to remove
+   Error: eco1_netlist.tcl, 81 eco1 netlist: unconnected inputs eco1_079963/A
+
+The whole level was next judged in the release run of 1.1 (run record
+Release 1.1 sign-off run).
