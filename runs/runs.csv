@@ -36,3 +36,5 @@ eco1_views_faults,96fc6ce,views,,,,,,,,"make check-views-faults on the ECO views
 eco1_views_inputs,96fc6ce,views,,,,,,,,"make check-views-inputs on the ECO views of the build of 96fc6ce: 408 input setup tables of the SS model against the layout tool's timer at zero slews; only m_blend_tready rising optimistic (model -10.97 ps, timer -7.39 ps); resets under set_max_delay left out"
 eco1_netlist,d2baf33,eco1,,,,,,,66891,"make eco1-netlist: cone plan of the ECO copy's synthesis against the released synthesis netlist (17 changed sinks, 29 new registers, 214 gates copied, 35 left without load, 46 of 46 rewired sinks proved), applied to it: 66683 cells to 66891; two damaged plans (a removed cell that does not exist, a copied cell's input left open) each stop the script with an error and no netlist"
 eco1_equiv_patched,d2baf33,eco1,,,,,,,,"signoff run signoff/vsr_eco1.toml --only equiv with files.synth the patched released netlist, on the ECO layout of the same build: equiv 6 of 6 in 86 s, with the configuration's patience 8 of that time (with the ECO copy's synthesis as files.synth the same patience left 8 of 15427 registers undecided, run eco1_equiv); the release run judges it at the default time-outs"
+release11_vsr,b079136,signoff,3.4,0,13.9,0,0,13291.0,88589,"release run of 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 from a clean checkout of b079136 with build/ linked to an empty folder; vsr SIGNOFF PASS with --release (29 passed, record 19 of 19); own floorplan, clock, route, Vt mix, xcheck, bank-clock and scan-sim checks pass; figures equal the release run of 1.0"
+release11_vt_recovery,b079136,vt_recovery,3.2,0,13.9,0,0,13291.0,88589,"same release make signoff; vsr_vt_recovery SIGNOFF PASS with --release (30 passed with frozen and record); 19111 cells resized none moved; RVT/LVT/SLVT 74.0/16.9/9.1% of cells; TT leakage 1.684 mW"
