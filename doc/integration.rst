@@ -1,40 +1,40 @@
-.. figures of the release run (make signoff SIGNOFF_FLAGS=--release, clean checkout of ddae562)
+.. figures of the release run of 1.1 (make signoff SIGNOFF_FLAGS=--release, clean checkout of b079136); the released levels equal the release run of 1.0
 
-.. |latency_ss| replace:: 298.5 ps (run ``signoff_release``)
-.. |skew_ss| replace:: 29.0 ps (run ``signoff_release``)
-.. |insertion_ss| replace:: 333.7 ps (run ``signoff_release``, own clock check)
-.. |spread_ss| replace:: 40.5 ps (run ``signoff_release``, own clock check)
-.. |latency_reg_ss| replace:: 137.8 ps (run ``signoff_release``)
-.. |ir_vdd| replace:: 1.67% (run ``signoff_release``; 1.66% after recovery)
-.. |ir_vss| replace:: 1.54% (run ``signoff_release``; 1.53% after recovery)
-.. |bank_power| replace:: 0.32 to 0.65 mW (run ``signoff_release``)
-.. |power_tt| replace:: 68.7 mW (run ``signoff_release``)
-.. |power_sram| replace:: 30.8 mW (run ``signoff_release``)
-.. |leakage_closed| replace:: 1.803 mW, 0.257 mW of it standard cells (run ``signoff_release``)
-.. |leakage_recovered| replace:: 1.684 mW, 0.137 mW of it standard cells (run ``vt_recovery_release``)
-.. |leakage_sram| replace:: 1.547 mW (run ``signoff_release``)
-.. |vt_closed| replace:: 60.4% / 16.8% / 22.8% of cells (run ``signoff_release``)
-.. |vt_recovered| replace:: 74.0% / 16.9% / 9.1% of cells, 71.4% / 18.0% / 10.6% of area (run ``vt_recovery_release``)
-.. |cells_synth| replace:: 66,671 (run ``signoff_release``)
-.. |cells_placed| replace:: 88,589 (run ``signoff_release``)
-.. |utilization| replace:: 66.9% (run ``signoff_release``)
-.. |chain_flops| replace:: 961 to 962 flops (run ``signoff_release``)
-.. |setup_closed| replace:: +3.4 ps (run ``signoff_release``)
-.. |hold_closed| replace:: +13.9 ps at FF (run ``signoff_release``)
-.. |setup_recovered| replace:: +3.2 ps (run ``vt_recovery_release``)
-.. |hold_recovered| replace:: +13.9 ps at FF (run ``vt_recovery_release``)
-.. |status_closed| replace:: SIGNOFF PASS (run ``signoff_release``)
+.. |latency_ss| replace:: 298.5 ps (run ``release11_vsr``)
+.. |skew_ss| replace:: 29.0 ps (run ``release11_vsr``)
+.. |insertion_ss| replace:: 333.7 ps (run ``release11_vsr``, own clock check)
+.. |spread_ss| replace:: 40.5 ps (run ``release11_vsr``, own clock check)
+.. |latency_reg_ss| replace:: 137.8 ps (run ``release11_vsr``)
+.. |ir_vdd| replace:: 1.67% (run ``release11_vsr``; 1.66% after recovery)
+.. |ir_vss| replace:: 1.54% (run ``release11_vsr``; 1.53% after recovery)
+.. |bank_power| replace:: 0.32 to 0.65 mW (run ``release11_vsr``)
+.. |power_tt| replace:: 68.7 mW (run ``release11_vsr``)
+.. |power_sram| replace:: 30.8 mW (run ``release11_vsr``)
+.. |leakage_closed| replace:: 1.803 mW, 0.257 mW of it standard cells (run ``release11_vsr``)
+.. |leakage_recovered| replace:: 1.684 mW, 0.137 mW of it standard cells (run ``release11_vt_recovery``)
+.. |leakage_sram| replace:: 1.547 mW (run ``release11_vsr``)
+.. |vt_closed| replace:: 60.4% / 16.8% / 22.8% of cells (run ``release11_vsr``)
+.. |vt_recovered| replace:: 74.0% / 16.9% / 9.1% of cells, 71.4% / 18.0% / 10.6% of area (run ``release11_vt_recovery``)
+.. |cells_synth| replace:: 66,671 (run ``release11_vsr``)
+.. |cells_placed| replace:: 88,589 (run ``release11_vsr``)
+.. |utilization| replace:: 66.9% (run ``release11_vsr``)
+.. |chain_flops| replace:: 961 to 962 flops (run ``release11_vsr``)
+.. |setup_closed| replace:: +3.4 ps (run ``release11_vsr``)
+.. |hold_closed| replace:: +13.9 ps at FF (run ``release11_vsr``)
+.. |setup_recovered| replace:: +3.2 ps (run ``release11_vt_recovery``)
+.. |hold_recovered| replace:: +13.9 ps at FF (run ``release11_vt_recovery``)
+.. |status_closed| replace:: SIGNOFF PASS (run ``release11_vsr``)
 .. |views_result| replace:: On the databases of the release run of 1.0 the five checks passed at both released levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build). The views of the functional ECO, built from its database of 96fc6ce, passed the LEF, netlist, GDS and SDC checks and every damaged copy was rejected. Their Liberty check fails on the setup of ``m_blend_tready`` only, for the reason given above.
-.. |status_recovered| replace:: SIGNOFF PASS (run ``vt_recovery_release``)
+.. |status_recovered| replace:: SIGNOFF PASS (run ``release11_vt_recovery``)
 
-.. figures of the ECO level's sign-off run (signoff run signoff/vsr_eco1.toml --record, build of b060b03), which failed rtl
+.. figures of the ECO level in the release run of 1.1 (run release11_eco1)
 
-.. |status_eco1| replace:: not signed off: ``equiv`` leaves 8 multiplier registers undecided (run ``eco1_equiv``), listed in ``signoff/pending``; every other check passed in run ``eco1_second`` or failed only on a stale pending row
-.. |setup_eco1| replace:: +9.7 ps at SS, +115.5 ps at TT, +132.6 ps at FF (run ``eco1_second``)
-.. |hold_eco1| replace:: +13.9 ps at FF, both modes (run ``eco1_second``)
-.. |vt_eco1| replace:: 74.0% / 16.8% / 9.2% of cells, 71.4% / 17.9% / 10.7% of area (``make eco1-vt-mix``)
-.. |leakage_eco1| replace:: 1.686 mW, 0.139 mW of it standard cells (run ``eco1_second``)
-.. |cells_eco1| replace:: 65,671 synthesized from the patched RTL; 88,930 placed, 377 added, 36 removed and 129 taken to SLVT in place
+.. |status_eco1| replace:: SIGNOFF PASS (run ``release11_eco1``)
+.. |setup_eco1| replace:: +9.7 ps at SS, +115.5 ps at TT, +132.6 ps at FF (run ``release11_eco1``)
+.. |hold_eco1| replace:: +13.9 ps at FF, both modes (run ``release11_eco1``)
+.. |vt_eco1| replace:: 74.0% / 16.8% / 9.2% of cells, 71.4% / 17.9% / 10.7% of area (``make eco1-vt-mix``, run ``release11_eco1``)
+.. |leakage_eco1| replace:: 1.686 mW, 0.139 mW of it standard cells (run ``release11_eco1``)
+.. |cells_eco1| replace:: 66,879 in the level's synthesis netlist (the released one with the change applied); 88,930 placed, 377 added, 36 removed and 129 taken to SLVT in place (run ``release11_eco1``)
 
 LUZERN-VSR integration notes
 ============================

@@ -38,3 +38,4 @@ eco1_netlist,d2baf33,eco1,,,,,,,66891,"make eco1-netlist: cone plan of the ECO c
 eco1_equiv_patched,d2baf33,eco1,,,,,,,,"signoff run signoff/vsr_eco1.toml --only equiv with files.synth the patched released netlist, on the ECO layout of the same build: equiv 6 of 6 in 86 s, with the configuration's patience 8 of that time (with the ECO copy's synthesis as files.synth the same patience left 8 of 15427 registers undecided, run eco1_equiv); the release run judges it at the default time-outs"
 release11_vsr,b079136,signoff,3.4,0,13.9,0,0,13291.0,88589,"release run of 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 from a clean checkout of b079136 with build/ linked to an empty folder; vsr SIGNOFF PASS with --release (29 passed, record 19 of 19); own floorplan, clock, route, Vt mix, xcheck, bank-clock and scan-sim checks pass; figures equal the release run of 1.0"
 release11_vt_recovery,b079136,vt_recovery,3.2,0,13.9,0,0,13291.0,88589,"same release make signoff; vsr_vt_recovery SIGNOFF PASS with --release (30 passed with frozen and record); 19111 cells resized none moved; RVT/LVT/SLVT 74.0/16.9/9.1% of cells; TT leakage 1.684 mW"
+release11_eco1,b079136,eco1,9.7,0,13.9,0,0,13331.0,88930,"same release make signoff; vsr_eco1 SIGNOFF PASS with --release (30 passed: equiv 6 of 6 against the released synthesis with the change applied, rtl, frozen 7 of 7, goals 8 of 8, record 19 of 19); own eco1 xcheck, bank-clock (10 tests), scan-sim, Vt mix (RVT 74.0%, SLVT 9.2%) and chain checks pass; 377 added 36 removed 0 moved 129 resized 738 nets rerouted; TT leakage 1.686 mW; mutants 29/30, control 19/20"
