@@ -65,7 +65,8 @@
       "+test=reset_sweep",
       "+test=errors",
       "+test=framing",
-      "+test=recovery"
+      "+test=recovery",
+      "+test=lost_mark"
     ],
     "timescale": "1ns/1ps"
   },

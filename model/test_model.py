@@ -297,6 +297,199 @@ class Framing(unittest.TestCase):
         self.assertEqual(len(frames[0].fixed), 100)
 
 
+def lost_segments(moving=model.MOVING_BEATS, fixed=model.FIXED_BEATS):
+    return [(moving, False, True), (fixed, False, True)]
+
+
+class LostMark(unittest.TestCase):
+    def assert_pair(self, descriptor, first, flags=0):
+        self.assertIsNone(descriptor.retired)
+        self.assertFalse(descriptor.dropped)
+        self.assertEqual((descriptor.frame.first, descriptor.frame.flags), (first, flags))
+        if flags == 0:
+            self.assertEqual(descriptor.frame.moving, list(range(first, first + model.MOVING_BEATS)))
+            self.assertEqual(descriptor.frame.fixed, list(range(first + model.MOVING_BEATS, first + PAIR)))
+
+    def assert_retired(self, descriptor, accepted, retired):
+        self.assertEqual((descriptor.accepted, descriptor.retired), (accepted, retired))
+        self.assertIsNone(descriptor.frame)
+        self.assertFalse(descriptor.dropped)
+
+    def test_segments(self):
+        segments = model.Segments()
+        marks, lasts = stream(*lost_segments())
+        found = [index for index, (marked, last) in enumerate(zip(marks, lasts)) if segments.take(marked, last)]
+        self.assertEqual(found, [PAIR - 1])
+
+        for shape in (lost_segments(moving=model.MOVING_BEATS + 1), lost_segments(fixed=model.FIXED_BEATS - 1),
+                      [(model.MOVING_BEATS, True, True), (model.FIXED_BEATS, False, True)],
+                      [(1, False, False)] + lost_segments()):
+            segments = model.Segments()
+            marks, lasts = stream(*shape)
+            self.assertFalse(any(segments.take(marked, last) for marked, last in zip(marks, lasts)), shape)
+
+        segments = model.Segments()
+        for _ in range(5000):
+            segments.take(False, False)
+        self.assertEqual(segments.beats, model.SEGMENT_LIMIT)
+
+    def test_lost_mark(self):
+        result = model.run_stream(*stream(*lost_segments(), *pair_segments()), [0, PAIR])
+        first, second = result.descriptors
+        self.assert_retired(first, 0, PAIR - 1)
+        self.assert_pair(second, PAIR)
+        self.assertEqual((result.lost_pairs, result.pending), ([PAIR - 1], 0))
+        self.assertEqual(result.discarded, list(range(PAIR)))
+
+    def test_after_short_slab(self):
+        short = 1000 + model.FIXED_BEATS
+        segments = pair_segments(moving=1000) + lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, 1000, short + PAIR])
+        first, second, third = result.descriptors
+        self.assert_pair(first, 0, model.FLAG_SHORT_SLAB)
+        self.assert_retired(second, 1000, short + PAIR - 1)
+        self.assert_pair(third, short + PAIR)
+
+    def test_after_long_slab(self):
+        # the second descriptor is accepted while the rest of the long slab
+        # and the fixed slab behind it, each with its own slab end, are discarded
+        long = model.MOVING_BEATS + 37
+        segments = pair_segments(moving=long) + lost_segments() + pair_segments()
+        end = long + model.FIXED_BEATS + PAIR
+        result = model.run_stream(*stream(*segments), [0, model.MOVING_BEATS + 10, end])
+        first, second, third = result.descriptors
+        self.assert_pair(first, 0, model.FLAG_LONG_SLAB)
+        self.assert_retired(second, model.MOVING_BEATS + 10, end - 1)
+        self.assert_pair(third, end)
+
+    def test_two_in_a_row(self):
+        segments = lost_segments() + lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, PAIR, 2 * PAIR])
+        first, second, third = result.descriptors
+        self.assert_retired(first, 0, PAIR - 1)
+        self.assert_retired(second, PAIR, 2 * PAIR - 1)
+        self.assert_pair(third, 2 * PAIR)
+
+    def test_counted_while_busy(self):
+        # both lost pairs pass while the first pair is searched, and retire
+        # the next two descriptors as soon as they are accepted
+        segments = pair_segments() + lost_segments() + lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, 3 * PAIR, 3 * PAIR, 3 * PAIR])
+        first, second, third, fourth = result.descriptors
+        self.assert_pair(first, 0)
+        self.assert_retired(second, 3 * PAIR, 2 * PAIR - 1)
+        self.assert_retired(third, 3 * PAIR, 3 * PAIR - 1)
+        self.assert_pair(fourth, 3 * PAIR)
+        self.assertEqual(result.pending, 0)
+
+    def test_late_descriptor(self):
+        # a marked first beat waits for its descriptor, so nothing is lost
+        result = model.run_stream(*stream(*pair_segments(), *pair_segments()), [0, PAIR + 500])
+        self.assertEqual(result.descriptors[1].accepted, PAIR)
+        self.assert_pair(result.descriptors[1], PAIR)
+        self.assertEqual(result.discarded, [])
+
+        # without the mark the descriptor is retired once its pair has ended
+        segments = pair_segments() + lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, PAIR + 1000, 3 * PAIR])
+        first, second, third = result.descriptors
+        self.assert_retired(second, PAIR + 1000, 2 * PAIR - 1)
+        self.assert_pair(third, 2 * PAIR)
+
+        # or at once, when it comes after the whole lost pair
+        result = model.run_stream(*stream(*segments), [0, 2 * PAIR + 50, 2 * PAIR + 50])
+        first, second, third = result.descriptors
+        self.assert_retired(second, 2 * PAIR, 2 * PAIR - 1)
+        self.assert_pair(third, 2 * PAIR)
+
+    def test_core_reset_in_lost_pair(self):
+        # the reset drops the waiting descriptor, and the rest of the lost
+        # pair is shorter than a slab
+        segments = lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, 1000], resets={1000})
+        first, second = result.descriptors
+        self.assertTrue(first.dropped)
+        self.assertIsNone(first.retired)
+        self.assertEqual(second.accepted, 1000)
+        self.assert_pair(second, PAIR)
+        self.assertEqual(result.lost_pairs, [])
+
+    def test_core_reset_clears_pending(self):
+        segments = pair_segments() + lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, 2 * PAIR], resets={2 * PAIR})
+        self.assertEqual(result.lost_pairs, [2 * PAIR - 1])
+        self.assert_pair(result.descriptors[1], 2 * PAIR)
+
+    def test_core_reset_first_cycle(self):
+        # unmarked beats without a slab end ahead of a lost pair hide it,
+        # unless a core reset starts a new segment just before its first beat
+        segments = [(100, False, False)] + lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [100, 100 + PAIR])
+        self.assertEqual(result.lost_pairs, [])
+        self.assert_pair(result.descriptors[0], 100 + PAIR)
+
+        result = model.run_stream(*stream(*segments), [100, 100 + PAIR], resets={100})
+        first, second = result.descriptors
+        self.assert_retired(first, 100, 100 + PAIR - 1)
+        self.assert_pair(second, 100 + PAIR)
+
+    def test_record_back_pressure(self):
+        # the retired descriptor's record waits on m_res_ready while the next
+        # lost pair passes, and the next descriptor is accepted only later
+        segments = lost_segments() + lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, 2 * PAIR + 20, 2 * PAIR + 20])
+        first, second, third = result.descriptors
+        self.assert_retired(first, 0, PAIR - 1)
+        self.assert_retired(second, 2 * PAIR, 2 * PAIR - 1)
+        self.assert_pair(third, 2 * PAIR)
+
+    def test_sixteen_pending(self):
+        lost = 16 * PAIR
+        segments = 16 * lost_segments() + pair_segments() + pair_segments()
+        offers = 17 * [lost] + [lost + PAIR]
+        result = model.run_stream(*stream(*segments), offers)
+        self.assertEqual(result.lost_pairs, [(index + 1) * PAIR - 1 for index in range(15)])
+        self.assertEqual(result.uncounted, [lost - 1])
+        for index in range(15):
+            self.assert_retired(result.descriptors[index], lost, (index + 1) * PAIR - 1)
+
+        # the descriptor of the sixteenth lost pair takes the next pair, and
+        # every later one is out of step
+        self.assert_pair(result.descriptors[15], lost)
+        self.assert_pair(result.descriptors[16], lost + PAIR)
+        self.assertIsNone(result.descriptors[17].accepted)
+        self.assertEqual(result.pending, 0)
+
+    def test_not_recognized(self):
+        segments = lost_segments(moving=model.MOVING_BEATS - 1) + pair_segments()
+        result = model.run_stream(*stream(*segments), [0])
+        self.assertEqual(result.lost_pairs, [])
+        self.assert_pair(result.descriptors[0], PAIR - 1)
+
+        segments = pair_segments(fixed_last=False) + lost_segments() + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, PAIR, 3 * PAIR])
+        self.assertEqual(result.lost_pairs, [])
+        self.assert_pair(result.descriptors[0], 0, model.FLAG_LONG_SLAB)
+        self.assert_pair(result.descriptors[1], 2 * PAIR)
+
+    def test_reset_in_long_slab(self):
+        # a reset that leaves exactly one moving slab of beats ahead of a slab
+        # end makes the fixed slab behind it pass for a lost pair
+        long = 5000
+        cut = long - model.MOVING_BEATS
+        segments = pair_segments(moving=long) + pair_segments()
+        result = model.run_stream(*stream(*segments), [0, cut], resets={cut})
+        first, second = result.descriptors
+        self.assert_pair(first, 0, model.FLAG_LONG_SLAB)
+        self.assert_retired(second, cut, long + model.FIXED_BEATS - 1)
+
+    def test_records(self):
+        self.assertEqual(model.error_record(0x1234, 2, lost_mark=True), [0x40021234, 0, 0, 0])
+        self.assertEqual(model.error_record(0x1234, 3, lost_mark=True), [0x41031234, 0, 0, 0])
+        pair = model.run_pair(0x55, 1, 0x100, None, None, lost_mark=True)
+        self.assertEqual((pair.record, pair.blend_beats), ([0x40010055, 0, 0, 0], []))
+
+
 class Records(unittest.TestCase):
     def test_words(self):
         words = model.record_words(0xBEEF, 2, model.FLAG_EDGE, 3, (-1, 2, -3), -5, 7, 9)

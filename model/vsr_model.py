@@ -28,6 +28,10 @@ FLAG_LONG_SLAB = 0x04
 FLAG_UNRANKED = 0x08
 FLAG_EDGE = 0x10
 FLAG_LIMIT = 0x20
+FLAG_LOST_MARK = 0x40
+
+LOST_PAIR_LIMIT = 15
+SEGMENT_LIMIT = 4095
 
 MASK64 = (1 << 64) - 1
 
@@ -91,7 +95,6 @@ def frame_stream(marks, lasts, resets=()):
             frame = None
         marked = marks[index]
         last = lasts[index]
-        flags = None
 
         if frame is None:
             if marked:
@@ -109,25 +112,163 @@ def frame_stream(marks, lasts, resets=()):
             frame = None
             continue
 
-        slab.append(index)
-        size = MOVING_BEATS if slab is frame.moving else FIXED_BEATS
-        if last and len(slab) == size:
-            if slab is frame.moving:
-                slab = frame.fixed
-            else:
-                flags = 0
-        elif last:
-            flags = FLAG_SHORT_SLAB
-        elif len(slab) == size:
-            flags = FLAG_LONG_SLAB
-
-        if flags is not None:
-            frame.flags = flags
-            frame.complete = True
+        slab = take_beat(frame, slab, index, last)
+        if frame.complete:
             frame = None
         index += 1
 
     return frames, discarded
+
+
+def take_beat(frame, slab, index, last):
+    # returns the slab that takes the next beat
+    slab.append(index)
+    size = MOVING_BEATS if slab is frame.moving else FIXED_BEATS
+    flags = None
+    if last and len(slab) == size:
+        if slab is frame.moving:
+            return frame.fixed
+        flags = 0
+    elif last:
+        flags = FLAG_SHORT_SLAB
+    elif len(slab) == size:
+        flags = FLAG_LONG_SLAB
+
+    if flags is not None:
+        frame.flags = flags
+        frame.complete = True
+    return slab
+
+
+# lost marks
+
+class Segments:
+    # A slab end closes a segment, and a marked beat or a core reset opens
+    # one. The beat count saturates, so no long run can wrap to a slab size.
+    def __init__(self):
+        self.beats = 0
+        self.marked = False
+        self.moving_shape = False
+
+    def take(self, marked, last):
+        if last:
+            unmarked = not marked and not self.marked
+            lost = unmarked and self.moving_shape and self.beats == FIXED_BEATS - 1
+            self.moving_shape = unmarked and self.beats == MOVING_BEATS - 1
+            self.beats = 0
+            self.marked = False
+            return lost
+        if marked:
+            self.beats = 1
+            self.marked = True
+        else:
+            self.beats = min(self.beats + 1, SEGMENT_LIMIT)
+        return False
+
+
+@dataclass
+class Descriptor:
+    offered: int
+    accepted: object = None
+    frame: object = None
+    retired: object = None
+    dropped: bool = False
+
+
+@dataclass
+class StreamResult:
+    descriptors: list
+    frames: list
+    discarded: list
+    lost_pairs: list
+    uncounted: list
+    pending: int
+    taken: int
+
+
+def run_stream(marks, lasts, offers, resets=()):
+    # Each descriptor is offered before the beat of the given index and is
+    # accepted once the one before it has met its pair or been retired. A
+    # marked beat stalls the stream until a descriptor waits for it, so a
+    # descriptor offered later is accepted at that beat. A retired descriptor
+    # keeps the index of the beat that ended its lost pair.
+    descriptors = [Descriptor(offer) for offer in offers]
+    frames = []
+    discarded = []
+    lost_pairs = []
+    uncounted = []
+    pending = []
+    segments = Segments()
+    waiting = None
+    loading = None
+    frame = None
+    slab = None
+    upcoming = 0
+    reset_done = None
+    index = 0
+
+    while index < len(marks):
+        if index in resets and index != reset_done:
+            reset_done = index
+            if frame is not None:
+                frame.dropped = True
+                loading.dropped = True
+                frame = None
+            if waiting is not None:
+                waiting.dropped = True
+                waiting = None
+            pending = []
+            segments = Segments()
+        marked = marks[index]
+        last = lasts[index]
+
+        while waiting is None and frame is None and upcoming < len(descriptors):
+            candidate = descriptors[upcoming]
+            if candidate.offered > index and not marked:
+                break
+            candidate.accepted = index
+            upcoming += 1
+            if pending:
+                candidate.retired = pending.pop(0)
+            else:
+                waiting = candidate
+
+        if frame is None:
+            if marked:
+                if waiting is None:
+                    break
+                frame = Frame(index)
+                frames.append(frame)
+                waiting.frame = frame
+                loading = waiting
+                waiting = None
+                slab = frame.moving
+            else:
+                discarded.append(index)
+        elif marked:
+            frame.flags = FLAG_SHORT_SLAB
+            frame.complete = True
+            frame = None
+            continue
+
+        if frame is not None:
+            slab = take_beat(frame, slab, index, last)
+            if frame.complete:
+                frame = None
+
+        if segments.take(marked, last):
+            if waiting is not None:
+                waiting.retired = index
+                waiting = None
+                lost_pairs.append(index)
+            elif len(pending) < LOST_PAIR_LIMIT:
+                pending.append(index)
+                lost_pairs.append(index)
+            else:
+                uncounted.append(index)
+        index += 1
+
+    return StreamResult(descriptors, frames, discarded, lost_pairs, uncounted, len(pending), index)
 
 
 # bank layout
@@ -387,7 +528,7 @@ def record_words(tag, seam, flags, iterations, shift, num, den, den_f):
     return [word0, num & MASK64, den & MASK64, den_f & MASK64]
 
 
-def error_record(tag, seam, short_slab=False, long_slab=False):
+def error_record(tag, seam, short_slab=False, long_slab=False, lost_mark=False):
     flags = 0
     if seam == 3:
         flags |= FLAG_SEAM_ERROR
@@ -395,6 +536,8 @@ def error_record(tag, seam, short_slab=False, long_slab=False):
         flags |= FLAG_SHORT_SLAB
     if long_slab:
         flags |= FLAG_LONG_SLAB
+    if lost_mark:
+        flags |= FLAG_LOST_MARK
     if not flags:
         raise ValueError("an error record needs an error")
     return record_words(tag, seam, flags, 0, (0, 0, 0), 0, 0, 0)
@@ -407,9 +550,9 @@ class PairResult:
     search: object
 
 
-def run_pair(tag, seam, ramp, moving, fixed, short_slab=False, long_slab=False):
-    if seam == 3 or short_slab or long_slab:
-        return PairResult(error_record(tag, seam, short_slab, long_slab), [], None)
+def run_pair(tag, seam, ramp, moving, fixed, short_slab=False, long_slab=False, lost_mark=False):
+    if seam == 3 or short_slab or long_slab or lost_mark:
+        return PairResult(error_record(tag, seam, short_slab, long_slab, lost_mark), [], None)
 
     result = search(fixed, moving)
     record = record_words(tag, seam, result.flags, result.iterations, result.shift,

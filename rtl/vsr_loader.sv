@@ -7,6 +7,7 @@ module vsr_loader (
   output logic         load_done,
   output logic         load_short,
   output logic         load_long,
+  output logic         load_lost,
 
   input  logic [127:0] s_vol_tdata,
   input  logic         s_vol_tvalid,
@@ -44,6 +45,25 @@ module vsr_loader (
   logic         short_next;
   logic         long_next;
   logic         done_next;
+
+  logic         unmarked_beat;
+  logic [11:0]  segment_beats;
+  logic         segment_marked;
+  logic         moving_shape;
+  logic         moving_ready;
+  logic         fixed_ready;
+  logic         stream_end;
+  logic [11:0]  segment_step;
+  logic         marked_taken;
+  logic         pair_lost;
+  logic [3:0]   lost_pairs;
+  logic [3:0]   pairs_if_end;
+  logic [3:0]   pairs_if_not;
+  logic         lost_pending;
+  logic         starting;
+  logic         retire_if_end;
+  logic         retire_if_not;
+  logic         retire;
 
   logic [1:0]   x_word;
   logic [3:0]   y_quotient;
@@ -104,6 +124,79 @@ module vsr_loader (
           z_remainder <= z_remainder + 2'd1;
         end
       end
+    end
+  end
+
+  // pairs whose mark was lost
+  // A segment runs from a slab end, a marked beat or a reset to the next
+  // slab end. An unmarked segment of exactly one moving slab followed by an
+  // unmarked segment of exactly one fixed slab is a pair without its mark,
+  // and it retires the oldest descriptor that has not met its own pair.
+  // A descriptor is retired where it waits or as its load starts, so the
+  // loader never waits while a lost pair is pending. The retire overrides
+  // the framing state machine as its last step, because the stream ports
+  // reach it late.
+  // Every term that the stream ports decide is formed from registers twice,
+  // for a slab end in this cycle and for none, and stream_end selects.
+  assign unmarked_beat = s_vol_tvalid & accepting & ~s_vol_tuser;
+  assign stream_end = unmarked_beat & s_vol_tlast;
+  assign moving_ready = ~segment_marked & (segment_beats == 12'd2303);
+  assign fixed_ready = ~segment_marked & (segment_beats == 12'd767) & moving_shape;
+  assign pair_lost = stream_end & fixed_ready;
+  assign starting = (state == IDLE) & load_start;
+  assign retire_if_end = fixed_ready & ((state == START) | starting) | starting & lost_pending;
+  assign retire_if_not = starting & lost_pending;
+  assign retire = stream_end ? retire_if_end : retire_if_not;
+
+  // A marked beat is taken only while a descriptor waits, and an unmarked
+  // one whenever the loader accepts, so the ports select among values that
+  // registers have formed.
+  assign segment_step = (segment_beats == 12'hfff) ? segment_beats : segment_beats + 12'd1;
+  assign marked_taken = (state == START);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_beats <= 12'd0;
+      segment_marked <= 1'b0;
+      moving_shape <= 1'b0;
+    end else if (s_vol_tvalid && accepting) begin
+      if (!s_vol_tuser) begin
+        segment_beats <= s_vol_tlast ? 12'd0 : segment_step;
+        segment_marked <= s_vol_tlast ? 1'b0 : segment_marked;
+        moving_shape <= s_vol_tlast ? moving_ready : moving_shape;
+      end else if (marked_taken) begin
+        segment_beats <= s_vol_tlast ? 12'd0 : 12'd1;
+        segment_marked <= ~s_vol_tlast;
+        moving_shape <= s_vol_tlast ? 1'b0 : moving_shape;
+      end
+    end
+  end
+
+  // A lost pair that retires a descriptor in its own last cycle is not
+  // counted. The count saturates, so a sixteenth pending lost pair is lost.
+  always_comb begin
+    pairs_if_end = lost_pairs;
+    if (fixed_ready && !retire_if_end && (lost_pairs != 4'hf)) begin
+      pairs_if_end = lost_pairs + 4'd1;
+    end else if (!fixed_ready && retire_if_end) begin
+      pairs_if_end = lost_pairs - 4'd1;
+    end
+    pairs_if_not = lost_pairs;
+    if (retire_if_not) begin
+      pairs_if_not = lost_pairs - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_pairs <= 4'd0;
+      lost_pending <= 1'b0;
+    end else if (stream_end) begin
+      lost_pairs <= pairs_if_end;
+      lost_pending <= pairs_if_end != 4'd0;
+    end else begin
+      lost_pairs <= pairs_if_not;
+      lost_pending <= pairs_if_not != 4'd0;
     end
   end
 
@@ -173,8 +266,19 @@ module vsr_loader (
       state <= IDLE;
       accepting <= 1'b0;
     end else begin
-      state <= state_next;
+      state <= retire ? IDLE : state_next;
       accepting <= 1'b1;
+    end
+  end
+
+  // a descriptor can be retired in the cycle of its own load_start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_lost <= 1'b0;
+    end else if (load_start) begin
+      load_lost <= retire;
+    end else begin
+      load_lost <= load_lost | retire;
     end
   end
 
@@ -209,7 +313,7 @@ module vsr_loader (
       near_done <= 1'b0;
     end else begin
       near_we <= bank_select;
-      near_done <= done_next;
+      near_done <= done_next | retire;
     end
   end
 

@@ -19,7 +19,7 @@ module vsr_regs #(
   input  logic        settings_done,
 
   input  logic        status_load,
-  input  logic [81:0] status_data
+  input  logic [83:0] status_data
 );
 
   localparam logic [5:0] ADDR_ID = 6'h00;
@@ -33,7 +33,7 @@ module vsr_regs #(
   localparam logic [5:0] ADDR_RAMP2 = 6'h0a;
 
   localparam logic [26:0] RAMP_RESET = 27'h100;
-  localparam logic [31:0] ID_VALUE = {16'h5652, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h5652, 8'h02, 8'(LANES)};
 
   logic        clear;
   logic [5:0]  word_addr;
@@ -64,11 +64,11 @@ module vsr_regs #(
   logic        ramp2_clk;
   logic        rdata_clk;
 
-  logic [2:0]  sticky;
-  logic [2:0]  sticky_set;
-  logic [2:0]  sticky_clear;
-  logic [5:0]  error_counts;
-  logic [5:0]  error_counts_seen;
+  logic [3:0]  sticky;
+  logic [3:0]  sticky_set;
+  logic [3:0]  sticky_clear;
+  logic [7:0]  error_counts;
+  logic [7:0]  error_counts_seen;
   logic        primed;
   logic        status_fresh;
 
@@ -194,8 +194,8 @@ module vsr_regs #(
 
   // error flags
   // status_data holds a new word from the cycle after status_load
-  assign error_counts = status_data[7:2];
-  assign sticky_clear = (plain_access & reg_we & hit_status) ? reg_wdata[10:8] : 3'b000;
+  assign error_counts = {status_data[83:82], status_data[7:2]};
+  assign sticky_clear = (plain_access & reg_we & hit_status) ? reg_wdata[11:8] : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -206,14 +206,14 @@ module vsr_regs #(
   end
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       sticky_set[i] = status_fresh & primed & (error_counts[2*i +: 2] != error_counts_seen[2*i +: 2]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sticky <= 3'b000;
+      sticky <= 4'b0000;
     end else begin
       sticky <= (sticky & ~sticky_clear) | sticky_set;
     end
@@ -222,7 +222,7 @@ module vsr_regs #(
   // the first status word after a reset of either domain only sets the baseline
   always_ff @(posedge clk) begin
     if (clear) begin
-      error_counts_seen <= 6'd0;
+      error_counts_seen <= 8'd0;
       primed <= 1'b0;
     end else if (status_fresh) begin
       error_counts_seen <= error_counts;
@@ -235,7 +235,7 @@ module vsr_regs #(
     case (word_addr)
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_CTRL:       read_value = {31'd0, ctrl_enable};
-      ADDR_STATUS:     read_value = {21'd0, sticky, 6'd0, status_data[1:0]};
+      ADDR_STATUS:     read_value = {20'd0, sticky, 6'd0, status_data[1:0]};
       ADDR_PAIRS:      read_value = status_data[39:8];
       ADDR_LAST:       read_value = status_data[71:40];
       ADDR_LAST_FLAGS: read_value = {22'd0, status_data[81:72]};

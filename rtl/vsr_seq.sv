@@ -15,6 +15,7 @@ module vsr_seq (
   input  logic               load_done,
   input  logic               load_short,
   input  logic               load_long,
+  input  logic               load_lost,
 
   output logic               iter_start,
   output logic               iter_first,
@@ -44,7 +45,7 @@ module vsr_seq (
   output logic [63:0]        rec_word3,
   input  logic               rec_taken,
 
-  output logic [81:0]        status
+  output logic [83:0]        status
 );
 
   typedef enum logic [2:0] {
@@ -101,6 +102,7 @@ module vsr_seq (
   logic [1:0]          seam_errors;
   logic [1:0]          short_slabs;
   logic [1:0]          long_slabs;
+  logic [1:0]          lost_marks;
 
   logic                descriptor_clk;
   logic                result_clk;
@@ -223,7 +225,7 @@ module vsr_seq (
   assign at_edge = (moved_x == 3'sd3) | (moved_x == -3'sd3) | (moved_y == 3'sd3) | (moved_y == -3'sd3) | (moved_z == 3'sd3) | (moved_z == -3'sd3);
   assign at_limit = iteration == 4'd8;
   assign converged = winner == CENTER;
-  assign load_failed = (seam == 2'd3) | load_short | load_long;
+  assign load_failed = (seam == 2'd3) | load_short | load_long | load_lost;
 
   // phases
   always_ff @(posedge clk) begin
@@ -263,6 +265,7 @@ module vsr_seq (
             flags[0] <= seam == 2'd3;
             flags[1] <= load_short;
             flags[2] <= load_long;
+            flags[6] <= load_lost;
           end else if (load_done) begin
             state <= ITERATE;
             iter_start <= 1'b1;
@@ -351,6 +354,7 @@ module vsr_seq (
       seam_errors <= 2'd0;
       short_slabs <= 2'd0;
       long_slabs <= 2'd0;
+      lost_marks <= 2'd0;
     end else begin
       pairs <= pairs + 32'd1;
       last <= {center_z[2], center_z, center_y[2], center_y, center_x[2], center_x, iteration, tag};
@@ -358,9 +362,10 @@ module vsr_seq (
       seam_errors <= seam_errors + {1'b0, flags[0]};
       short_slabs <= short_slabs + {1'b0, flags[1]};
       long_slabs <= long_slabs + {1'b0, flags[2]};
+      lost_marks <= lost_marks + {1'b0, flags[6]};
     end
   end
 
-  assign status = {last_flags, last, pairs, long_slabs, short_slabs, seam_errors, settings_ready, state != IDLE};
+  assign status = {lost_marks, last_flags, last, pairs, long_slabs, short_slabs, seam_errors, settings_ready, state != IDLE};
 
 endmodule

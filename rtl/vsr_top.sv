@@ -68,14 +68,15 @@ module vsr_top #(
   logic                         settings_done;
   logic                         settings_load;
   logic [81:0]                  settings;
-  logic [81:0]                  status;
+  logic [83:0]                  status;
   logic                         status_load;
-  logic [81:0]                  status_data;
+  logic [83:0]                  status_data;
 
   logic                         load_start;
   logic                         load_done;
   logic                         load_short;
   logic                         load_long;
+  logic                         load_lost;
   logic [8:0]                   mb_we;
   logic [2:0]                   fb_we;
   logic [7:0]                   near_waddr;
@@ -245,8 +246,8 @@ module vsr_top #(
 
   // status is sent again as soon as the previous word has arrived
   vsr_cdc_word #(
-    .WIDTH       (82),
-    .RESET_VALUE (82'd0)
+    .WIDTH       (84),
+    .RESET_VALUE (84'd0)
   ) u_status_cdc (
     .test_en  (scan_en),
     .src_clk  (clk_core),
@@ -276,6 +277,7 @@ module vsr_top #(
     .load_done     (load_done),
     .load_short    (load_short),
     .load_long     (load_long),
+    .load_lost     (load_lost),
     .iter_start    (iter_start),
     .iter_first    (iter_first),
     .iter_cx       (iter_cx),
@@ -312,6 +314,7 @@ module vsr_top #(
     .load_done    (load_done),
     .load_short   (load_short),
     .load_long    (load_long),
+    .load_lost    (load_lost),
     .s_vol_tdata  (s_vol_tdata),
     .s_vol_tvalid (s_vol_tvalid),
     .s_vol_tlast  (s_vol_tlast),

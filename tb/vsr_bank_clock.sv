@@ -1,10 +1,12 @@
-// Every clock edge that reaches a bank must come with ce_in high. The check
-// is bound to the macro model, whose instances and pins the flattened netlist
-// keeps. It reads ce_in at the macro's own edge, as the model does, because in
-// a netlist with delays ce_in changes shortly after that edge.
+// Every clock edge that reaches a bank must come with ce_in high, and each
+// such edge is counted as a read or a write for the bench's access check. The
+// check is bound to the macro model, whose instances and pins the flattened
+// netlist keeps. It reads ce_in and we_in at the macro's own edge, as the model
+// does, because in a netlist with delays they change shortly after that edge.
 module vsr_tb_bank_clock (
   input logic clk,
-  input logic ce_in
+  input logic ce_in,
+  input logic we_in
 );
 
   timeunit 1ns;
@@ -20,6 +22,9 @@ module vsr_tb_bank_clock (
     if (bank_check_armed) begin
       if (ce_in === 1'b1) begin
         bank_access_edges[bank]++;
+        bank_accesses++;
+        if (we_in === 1'b1) bank_writes[bank]++;
+        else bank_reads[bank]++;
       end else begin
         bank_idle_edges[bank]++;
         if (bank_idle_edges[bank] <= 3) begin
@@ -48,5 +53,6 @@ endmodule
 
 bind fakeram_256x128 vsr_tb_bank_clock u_clock_check (
   .clk   (clk),
-  .ce_in (ce_in)
+  .ce_in (ce_in),
+  .we_in (we_in)
 );

@@ -25,12 +25,13 @@ package vsr_tb_pkg;
 
   localparam logic [31:0] RAMP_RESET = 32'h0000_0100;
   localparam logic [31:0] RAMP_MASK = 32'hFFFF_07FF;
-  localparam logic [23:0] ID_UPPER = 24'h5652_01;
+  localparam logic [23:0] ID_UPPER = 24'h5652_02;
 
   // record flags
   localparam logic [7:0] FLAG_SEAM = 8'h01;
   localparam logic [7:0] FLAG_SHORT = 8'h02;
   localparam logic [7:0] FLAG_LONG = 8'h04;
+  localparam logic [7:0] FLAG_LOST = 8'h40;
 
   function automatic bit is_core_side(logic [7:0] address);
     logic [7:0] word = {address[7:2], 2'b00};
@@ -59,19 +60,60 @@ package vsr_tb_pkg;
     return 8'(sum >> 8);
   endfunction
 
-  // bank clock check
+  // bank checks
   localparam int BANKS = 12;
   real bank_clock_period = 0.714;
   bit bank_check_armed = 0;
+  int bank_accesses = 0;
   int bank_index [string];
+  int bank_number [$];
   int bank_access_edges [$];
+  int bank_reads [$];
+  int bank_writes [$];
   int bank_idle_cycles [$];
   int bank_idle_edges [$];
   realtime bank_idle_start [$];
 
+  // u_mbank_<y mod 3><z mod 3> is bank 3 (y mod 3) + z mod 3, and u_fbank_<y mod 3> is bank 9 + y mod 3
+  function automatic int bank_of_path(string path);
+    for (int index = 0; index + 7 < path.len(); index++) begin
+      if (path.substr(index, index + 5) == "mbank_") begin
+        int y = path[index + 6] - "0";
+        int z = path[index + 7] - "0";
+        if (y >= 0 && y < 3 && z >= 0 && z < 3) return 3 * y + z;
+      end
+      if (path.substr(index, index + 5) == "fbank_") begin
+        int y = path[index + 6] - "0";
+        if (y >= 0 && y < 3) return 9 + y;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string bank_name(int bank);
+    if (bank < 9) return $sformatf("u_mbank_%0d%0d", bank / 3, bank % 3);
+    return $sformatf("u_fbank_%0d", bank - 9);
+  endfunction
+
+  // reads of one pass over the interior: words 0 to 3 of each of the 160 rows,
+  // which a fixed bank serves only for the rows of its own y mod 3
+  function automatic int pass_reads(int bank);
+    if (bank < 9) return 640;
+    return bank == 10 ? 224 : 208;
+  endfunction
+
+  function automatic int load_bank(bit fixed, int beat);
+    int y = (beat / 4) % 48;
+    if (fixed) return 9 + y % 3;
+    return 3 * (y % 3) + (beat / 192) % 3;
+  endfunction
+
   function automatic int bank_register(string path);
     bank_index[path] = bank_access_edges.size();
+    bank_number.push_back(bank_of_path(path));
     bank_access_edges.push_back(0);
+    bank_reads.push_back(0);
+    bank_writes.push_back(0);
     bank_idle_cycles.push_back(0);
     bank_idle_edges.push_back(0);
     bank_idle_start.push_back(-1.0);
