@@ -71,6 +71,7 @@ module vsr_regs #(
   logic [7:0]  error_counts_seen;
   logic        primed;
   logic        status_fresh;
+  logic [3:0]  sticky_shown;
 
   assign clear = rst | core_in_reset;
 
@@ -211,6 +212,11 @@ module vsr_regs #(
     end
   end
 
+  // status_data shows a new word in the cycle in which status_fresh is 1, and
+  // so do the sticky bits that it sets, so that every copy of one core event
+  // changes on one edge
+  assign sticky_shown = sticky | sticky_set;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sticky <= 4'b0000;
@@ -219,9 +225,11 @@ module vsr_regs #(
     end
   end
 
-  // the first status word after a reset of either domain only sets the baseline
+  // The core keeps its error counts through a core reset, so only the first
+  // status word after a register reset sets the baseline. A word that a core
+  // reset cuts off is compared with the baseline when the next word lands.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       error_counts_seen <= 8'd0;
       primed <= 1'b0;
     end else if (status_fresh) begin
@@ -235,7 +243,7 @@ module vsr_regs #(
     case (word_addr)
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_CTRL:       read_value = {31'd0, ctrl_enable};
-      ADDR_STATUS:     read_value = {20'd0, sticky, 6'd0, status_data[1:0]};
+      ADDR_STATUS:     read_value = {20'd0, sticky_shown, 6'd0, status_data[1:0]};
       ADDR_PAIRS:      read_value = status_data[39:8];
       ADDR_LAST:       read_value = status_data[71:40];
       ADDR_LAST_FLAGS: read_value = {22'd0, status_data[81:72]};

@@ -9,6 +9,7 @@ module vsr_result (
   input  logic [63:0] rec_word2,
   input  logic [63:0] rec_word3,
   output logic        rec_taken,
+  output logic        rec_handover,
 
   output logic [63:0] m_res_data,
   output logic        m_res_valid,
@@ -114,11 +115,15 @@ module vsr_result (
     end
   end
 
+  // rec_handover marks the edge that takes the fourth word, also where a
+  // core reset acts at that edge. rec_taken follows it one edge later.
+  assign rec_handover = m_res_valid & m_res_ready & m_res_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_taken <= 1'b0;
     end else begin
-      rec_taken <= m_res_valid & m_res_ready & m_res_last;
+      rec_taken <= rec_handover;
     end
   end
 

@@ -3,6 +3,7 @@ module vsr_seq (
   input  logic               rst,
   input  logic               test_en,
   input  logic               reg_in_reset,
+  input  logic               count_clear,
 
   input  logic               settings_load,
   input  logic [81:0]        settings,
@@ -44,6 +45,7 @@ module vsr_seq (
   output logic [63:0]        rec_word2,
   output logic [63:0]        rec_word3,
   input  logic               rec_taken,
+  input  logic               rec_handover,
 
   output logic [83:0]        status
 );
@@ -103,6 +105,7 @@ module vsr_seq (
   logic [1:0]          short_slabs;
   logic [1:0]          long_slabs;
   logic [1:0]          lost_marks;
+  logic [3:0]          counted;
 
   logic                descriptor_clk;
   logic                result_clk;
@@ -337,8 +340,8 @@ module vsr_seq (
   assign rec_word2 = {23'd0, den};
   assign rec_word3 = {{22{den_f[41]}}, den_f};
 
-  // finished pairs and error counts for the register file, since the later
-  // reset of either domain
+  // finished pairs for the register file, since the later reset of either
+  // domain
   vsr_clock_gate u_history_gate (
     .clk     (clk),
     .en      (rec_taken | rst | reg_in_reset),
@@ -351,18 +354,33 @@ module vsr_seq (
       pairs <= 32'd0;
       last <= 32'd0;
       last_flags <= 10'd0;
+    end else begin
+      pairs <= pairs + 32'd1;
+      last <= {center_z[2], center_z, center_y[2], center_y, center_x[2], center_x, iteration, tag};
+      last_flags <= {seam, flags};
+    end
+  end
+
+  // error counts for the register file's sticky bits, since the last reset
+  // of the register domain. A core reset keeps them, so that a record whose
+  // fourth word is taken up to and including the edge at which the core
+  // reset acts still reaches the register file after the reset. Its flags
+  // are caught at that edge and counted one edge later, at the edge at which
+  // the pair count and the state take the record, so that one status word
+  // carries all of them.
+  always_ff @(posedge clk) begin
+    if (count_clear) begin
+      counted <= 4'd0;
       seam_errors <= 2'd0;
       short_slabs <= 2'd0;
       long_slabs <= 2'd0;
       lost_marks <= 2'd0;
     end else begin
-      pairs <= pairs + 32'd1;
-      last <= {center_z[2], center_z, center_y[2], center_y, center_x[2], center_x, iteration, tag};
-      last_flags <= {seam, flags};
-      seam_errors <= seam_errors + {1'b0, flags[0]};
-      short_slabs <= short_slabs + {1'b0, flags[1]};
-      long_slabs <= long_slabs + {1'b0, flags[2]};
-      lost_marks <= lost_marks + {1'b0, flags[6]};
+      counted <= {flags[6], flags[2], flags[1], flags[0]} & {4{rec_handover}};
+      seam_errors <= seam_errors + {1'b0, counted[0]};
+      short_slabs <= short_slabs + {1'b0, counted[1]};
+      long_slabs <= long_slabs + {1'b0, counted[2]};
+      lost_marks <= lost_marks + {1'b0, counted[3]};
     end
   end
 

@@ -59,6 +59,7 @@ module vsr_top #(
   logic                         rst_reg;
   logic                         core_in_reset;
   logic                         reg_in_reset;
+  logic                         count_clear;
   logic                         core_clear;
   logic                         reg_clear;
 
@@ -140,6 +141,7 @@ module vsr_top #(
   logic [63:0]                  rec_word2;
   logic [63:0]                  rec_word3;
   logic                         rec_taken;
+  logic                         rec_handover;
 
   // scan chains are stitched after placement
   assign scan_out = 16'd0;
@@ -200,6 +202,19 @@ module vsr_top #(
     .rst (rst_crossing),
     .d   (rst_reg),
     .q   (reg_in_reset)
+  );
+
+  // the register domain's reset alone, for the core's error counts, which a
+  // core reset keeps. Its flops have no reset: a register reset lasts long
+  // enough to pass through them.
+  vsr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_reg_reset_count (
+    .clk (clk_core),
+    .rst (1'b0),
+    .d   (rst_reg),
+    .q   (count_clear)
   );
 
   assign core_clear = rst_crossing | reg_in_reset;
@@ -268,6 +283,7 @@ module vsr_top #(
     .rst           (rst_seq),
     .test_en       (scan_en),
     .reg_in_reset  (reg_in_reset),
+    .count_clear   (count_clear),
     .settings_load (settings_load),
     .settings      (settings),
     .s_desc_data   (s_desc_data),
@@ -303,6 +319,7 @@ module vsr_top #(
     .rec_word2     (rec_word2),
     .rec_word3     (rec_word3),
     .rec_taken     (rec_taken),
+    .rec_handover  (rec_handover),
     .status        (status)
   );
 
@@ -338,6 +355,7 @@ module vsr_top #(
     .rec_word2   (rec_word2),
     .rec_word3   (rec_word3),
     .rec_taken   (rec_taken),
+    .rec_handover (rec_handover),
     .m_res_data  (m_res_data),
     .m_res_valid (m_res_valid),
     .m_res_last  (m_res_last),
