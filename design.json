@@ -66,7 +66,9 @@
       "+test=errors",
       "+test=framing",
       "+test=recovery",
-      "+test=lost_mark"
+      "+test=lost_mark",
+      "+test=sticky_core_reset",
+      "+test=status_order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -248,6 +248,8 @@ module vsr_tb;
   bit model_busy;
   realtime busy_settle_time;
   realtime copies_settle_time;
+  realtime sticky_settle_time;
+  bit sticky_cut;
   bit copies_uncertain;
   int ready_state;
   realtime ready_settle_time;
@@ -626,6 +628,8 @@ module vsr_tb;
       model_last_flags = {word[17:16], word[31:24]};
       model_sticky |= {word[30], word[26:24]};
       copies_settle_time = $realtime + 16 * REG_PERIOD;
+      sticky_settle_time = copies_settle_time;
+      if (!rst_core_n) sticky_cut = 1;
     end
   endfunction
 
@@ -1116,11 +1120,21 @@ module vsr_tb;
     reg_rise_time = $realtime;
     busy_settle_time = $realtime + 17 * REG_PERIOD;
     copies_settle_time = $realtime;
+    sticky_settle_time = $realtime;
   end
 
+  // The sticky bits keep their own settle time, because a core reset does not
+  // clear them. A record that the reset cuts off from the register side may
+  // set them up to 16 cycles after the pin rises.
   always @(negedge rst_core_n) begin
     busy_settle_time = 1.0e12;
     copies_settle_time = 1.0e12;
+    if (sticky_settle_time > $realtime) sticky_cut = 1;
+  end
+
+  always @(posedge rst_core_n) begin
+    if (sticky_cut && sticky_settle_time < $realtime + 16 * REG_PERIOD) sticky_settle_time = $realtime + 16 * REG_PERIOD;
+    sticky_cut = 0;
   end
 
   // register expectations
@@ -1129,6 +1143,7 @@ module vsr_tb;
                                             output logic [31:0] value, output logic [31:0] mask);
     bit busy_settled = start >= busy_settle_time;
     bit copies_settled = start >= copies_settle_time && !copies_uncertain;
+    bit sticky_settled = start >= sticky_settle_time && !copies_uncertain;
     value = 32'h0;
     mask = 32'hFFFF_FFFF;
     case ({address[7:2], 2'b00})
@@ -1141,7 +1156,7 @@ module vsr_tb;
         value = {20'h0, model_sticky, 6'h0, ready_state == READY_HIGH, model_busy};
         if (!busy_settled) mask[0] = 0;
         if (ready_state == READY_UNKNOWN || start < ready_settle_time) mask[1] = 0;
-        if (!copies_settled) mask[11:8] = 4'b0000;
+        if (!sticky_settled) mask[11:8] = 4'b0000;
       end
       ADDR_PAIRS: begin
         value = model_pairs;
@@ -2681,6 +2696,185 @@ module vsr_tb;
     check_status_all();
   endtask
 
+  // One step of the sticky sweep. The record of an error pair waits on
+  // m_res_ready, its four words then go on the four edges after the release,
+  // and rst_core_n falls offset + 4 falling edges after the release. An offset
+  // from -1 to -4 puts the fourth word on edge -offset after the fall.
+  task automatic sticky_step(bit lost, int offset, output real appeared, output real latency, output bit failed);
+    int id;
+    int flag_bit = lost ? 11 : 9;
+    logic [31:0] expected = lost ? 32'h0000_0802 : 32'h0000_0202;
+    int words = 0;
+    int last_edge = -1;
+    int fall_edge = -1;
+    bit reset_over = 0;
+    bit seen = 0;
+    bit ready_back = 0;
+    realtime rise_time = 0.0;
+    realtime seen_time = 0.0;
+    realtime ready_time = 0.0;
+    realtime taken_time = 0.0;
+    int polls = 0;
+    logic [31:0] value;
+    appeared = 1.0e9;
+    latency = 1.0e9;
+
+    reg_write(ADDR_STATUS, 32'h0000_0F00);
+    expect_register(ADDR_STATUS, 32'h0000_0002);
+    record_sink_hold = 1;
+    if (lost) id = lost_pair(CASE_FLAT, 0);
+    else id = new_pair(CASE_FLAT, 0, 1);
+    send_pair(id);
+    wait_discarded(id, lost ? PAIR_BEATS : FIXED_BEATS);
+    wait_core_cycles(10);
+    if (m_res_valid !== 1'b1 || m_res_ready !== 1'b0) fail("testbench order: the record is not waiting on m_res_ready");
+
+    // release the sink and reset the core around the fourth word
+    @(posedge clk_core);
+    record_sink_hold = 0;
+    @(negedge clk_core);
+    fork
+      begin
+        repeat (offset + 4) @(negedge clk_core);
+        reset_pulse(1, 0);
+        rise_time = $realtime;
+        reset_over = 1;
+      end
+
+      // record transfers, and the first edge that samples the pin low
+      for (int count = 1; count <= offset + 10; count++) begin
+        @(posedge clk_core);
+        if (m_res_valid === 1'b1 && m_res_ready === 1'b1) begin
+          words++;
+          if (m_res_last === 1'b1) begin
+            last_edge = count;
+            taken_time = $realtime;
+          end
+        end
+        if (rst_core_n === 1'b0 && fall_edge < 0) fall_edge = count;
+      end
+
+      // status polled until 20 cycles after ready returns
+      while (!ready_back || $realtime - ready_time < 20 * REG_PERIOD) begin
+        realtime start = $realtime;
+        reg_read(ADDR_STATUS, value);
+        if (value[flag_bit] === 1'b1 && !seen) begin
+          seen = 1;
+          seen_time = $realtime;
+        end else if (value[flag_bit] !== 1'b1 && seen) begin
+          fail($sformatf("offset %0d: STATUS reads %h, sticky bit %0d has been cleared", offset, value, flag_bit));
+        end
+        if (reset_over && start >= rise_time + 16 * REG_PERIOD && value[1] !== 1'b1 && !ready_back) begin
+          fail($sformatf("offset %0d: STATUS reads %h more than 16 cycles after rst_core_n rose", offset, value));
+        end
+        if (reset_over && start > rise_time && value[1] === 1'b1 && !ready_back) begin
+          ready_back = 1;
+          ready_time = $realtime;
+          ready_state = READY_HIGH;
+        end
+        polls++;
+        if (polls > 400) begin
+          fail($sformatf("offset %0d: STATUS.ready did not return after the core reset", offset));
+          break;
+        end
+      end
+    join
+
+    if (words != 4 || last_edge != 4) begin
+      fail($sformatf("offset %0d: %0d record words taken, the last at edge %0d after the release, expected 4 at edge 4",
+                     offset, words, last_edge));
+    end
+    if (fall_edge - last_edge != offset + 1) begin
+      fail($sformatf("testbench order: offset %0d, rst_core_n first sampled low %0d edges after the fourth word",
+                     offset, fall_edge - last_edge));
+    end
+    expect_outcome(id, lost ? FLAG_LOST : FLAG_SHORT, lost ? 0 : 1, lost ? PAIR_BEATS : FIXED_BEATS);
+    reg_read(ADDR_STATUS, value);
+    failed = value !== expected;
+    if (failed) begin
+      fail($sformatf("offset %0d, %s: STATUS reads %h 20 cycles after ready, expected %h", offset,
+                     lost ? "lost mark" : "short slab", value, expected));
+    end
+    if (seen) begin
+      appeared = (seen_time - rise_time) / REG_PERIOD;
+      latency = (seen_time - taken_time) / REG_PERIOD;
+    end
+  endtask
+
+  task automatic test_sticky_core_reset();
+    real appeared;
+    real latency;
+    real latest = -1.0e9;
+    real longest = 0.0;
+    int steps = 0;
+    int failed_steps = 0;
+    bit failed;
+    set_enable(1);
+    for (int offset = 25; offset >= -4; offset--) begin
+      for (int lost = 0; lost < 2; lost++) begin
+        sticky_step(lost, offset, appeared, latency, failed);
+        steps++;
+        if (failed) failed_steps++;
+        if (appeared < 1.0e9) begin
+          $display("sticky step, %s, offset %0d: bit read from %0.1f clk_reg cycles after rst_core_n rose, %0.1f after the fourth word",
+                   lost ? "lost mark" : "short slab", offset, appeared, latency);
+          if (appeared > latest) latest = appeared;
+          if (latency > longest) longest = latency;
+        end
+      end
+    end
+    $display("sticky steps %0d, %0d lost the bit, latest %0.1f clk_reg cycles after rst_core_n rose, %0.1f after the fourth word",
+             steps, failed_steps, latest, longest);
+  endtask
+
+  // Back-to-back STATUS reads across a short error pair. Busy falls and the
+  // sticky bit sets on one event, so no read may show one without the other.
+  task automatic test_status_order();
+    int rounds = 40;
+    int reads = 300;
+    int busy_rounds = 0;
+    int mixed_rounds = 0;
+    set_enable(1);
+    for (int round = 0; round < rounds; round++) begin
+      int id;
+      int mixed = 0;
+      bit busy_seen = 0;
+      bit sticky_seen = 0;
+      realtime start;
+      reg_write(ADDR_STATUS, 32'h0000_0F00);
+      id = new_pair(CASE_FLAT, 0, 1);
+      start = $realtime;
+      fork
+        for (int read = 0; read < reads; read++) begin
+          logic [31:0] value;
+          reg_read(ADDR_STATUS, value);
+          if (value[0] === 1'b1 && value[9] === 1'b1) begin
+            mixed++;
+            fail($sformatf("round %0d, read %0d: STATUS reads %h, bit 9 is set while busy is still 1", round, read, value));
+          end else if (busy_seen && value[0] === 1'b0 && value[9] !== 1'b1) begin
+            mixed++;
+            fail($sformatf("round %0d, read %0d: STATUS reads %h, busy has fallen while bit 9 is still clear",
+                           round, read, value));
+          end
+          if (value[0] === 1'b1) busy_seen = 1;
+          if (value[9] === 1'b1) sticky_seen = 1;
+        end
+        // 13 core cycles a round step the acceptance through the 14 core cycles of one read
+        begin
+          wait_core_cycles(100 + 13 * round);
+          send_pair(id);
+        end
+      join
+      if ($realtime - start > (2 * reads + 2) * REG_PERIOD) fail("testbench order: the STATUS reads were not back to back");
+      wait_finished();
+      expect_outcome(id, FLAG_SHORT, 1, FIXED_BEATS);
+      if (!sticky_seen) fail($sformatf("testbench order: round %0d, bit 9 did not appear within the reads", round));
+      if (busy_seen) busy_rounds++;
+      if (mixed > 0) mixed_rounds++;
+    end
+    $display("status order: %0d rounds, busy seen in %0d, a mixed read in %0d", rounds, busy_rounds, mixed_rounds);
+  endtask
+
   function automatic bit [CASES-1:0] test_cases(string name);
     bit [CASES-1:0] needed = '0;
     case (name)
@@ -2703,6 +2897,7 @@ module vsr_tb;
       end
       "reset_sweep": needed[CASE_NEGATIVE] = 1;
       "errors": needed = '1;
+      "sticky_core_reset", "status_order": needed[CASE_FLAT] = 1;
       "framing", "recovery", "lost_mark": begin
         needed[CASE_CONV_FAST] = 1;
         needed[CASE_NEGATIVE] = 1;
@@ -2825,6 +3020,8 @@ module vsr_tb;
     model_busy = 0;
     busy_settle_time = 1.0e12;
     copies_settle_time = 1.0e12;
+    sticky_settle_time = 1.0e12;
+    sticky_cut = 0;
     copies_uncertain = 0;
     ready_state = READY_UNKNOWN;
     ready_settle_time = 0.0;
@@ -2882,6 +3079,8 @@ module vsr_tb;
       "framing": test_framing();
       "recovery": test_recovery();
       "lost_mark": test_lost_mark();
+      "sticky_core_reset": test_sticky_core_reset();
+      "status_order": test_status_order();
       default: fail({"unknown test ", test_name});
     endcase
 
