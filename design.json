@@ -66,9 +66,7 @@
       "+test=errors",
       "+test=framing",
       "+test=recovery",
-      "+test=lost_mark",
-      "+test=sticky_core_reset",
-      "+test=status_order"
+      "+test=lost_mark"
     ],
     "timescale": "1ns/1ps"
   },

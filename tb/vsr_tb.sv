@@ -3071,8 +3071,14 @@ module vsr_tb;
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
+      "registers": begin
+        test_registers();
+        test_status_order();
+      end
+      "core_reset": begin
+        test_core_reset();
+        test_sticky_core_reset();
+      end
       "reg_reset": test_reg_reset();
       "reset_sweep": test_reset_sweep();
       "errors": test_errors();
