@@ -35,7 +35,3 @@ $(EQCHECK_REPORT): $(EQCHECK_DIR)/inputs.md5
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),"$(lib)",)|' -e 's|,\]|]|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@HINTS@|$${hints%, }|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
-
-# synthesis of the functional ECO's copy
-RUN_SYNTH_ECO1 = THREADS=$(THREADS) SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)" SDC_HELPER_DIR=/opt/signoff \
-  ECO_SDC=$(ECO1_SYNTH_SDC) gatesyn tools/synth_eco1.tcl
