@@ -361,6 +361,9 @@ beat is then held back, and an unmarked beat is taken. Unmarked beats taken
 between pairs are discarded, so the block takes one beat in every cycle in
 which ``s_vol_tvalid`` is 1 and ``s_vol_tuser`` is 0. Note that
 ``s_vol_tready`` depends on ``s_vol_tuser`` without a register between them.
+While ``s_vol_tvalid`` is 0 no beat is offered and the other inputs of the
+stream are ignored, except that ``s_vol_tready`` still follows
+``s_vol_tuser``.
 
 The slabs are framed by ``s_vol_tlast`` and by the next pair's mark. The load
 of a pair is over at the first of these events, and the events other than the
@@ -385,7 +388,8 @@ mark of a pair is lost, its beats are taken and discarded like any unmarked
 beats. The block then recognizes the pair by its framing and retires its
 descriptor. The accepted beats are divided into segments. A beat with
 ``s_vol_tlast`` ends a segment, and a taken marked beat or a core reset starts
-a new one. Every taken beat counts, whether it is written or discarded. An
+a new one. Beats taken up to the edge at which a core reset acts belong to
+the old segment. Every taken beat counts, whether it is written or discarded. An
 unmarked segment of exactly 2,304 beats ending with ``s_vol_tlast``, followed
 directly by an unmarked segment of exactly 768 beats ending with
 ``s_vol_tlast``, is a lost pair. It is counted as pending when the beat that
@@ -668,7 +672,9 @@ comes as below.
 
 A core-side write that is still waiting when ``rst_core_n`` falls is
 acknowledged no later than 6 ``clk_reg`` cycles after the fall, and the
-refresh carries its value as well. An address outside the map reads 0 and
+refresh carries its value as well. A core-side write that starts while
+``rst_core_n`` is low but less than 5 ``clk_reg`` cycles after it fell is
+acknowledged no later than cycle t + 4. An address outside the map reads 0 and
 ignores writes.
 
 
@@ -835,18 +841,23 @@ blended output then equals the fixed slab.
 
 A sticky bit of ``STATUS`` is set when the core's count of records with that
 flag changes. It is cleared by writing 1 to it and by a reset of the register
-domain, and a reset of the core domain does not clear it. The first status
-word after a reset of either domain only sets the baseline of the counts, so
-neither a reset nor the refresh after a reset sets a sticky bit.
+domain, and a reset of the core domain does not clear it. The core keeps its
+counts through a reset of the core domain, and the first status word after a
+reset of the register domain only sets the baseline of the counts, so neither
+a reset nor the refresh after a reset sets a sticky bit. A write of 1 clears
+the bit at the edge that raises ``reg_ack``, and a set at that edge wins.
 
 ``STATUS.busy``, ``PAIRS``, ``LAST``, ``LAST_FLAGS`` and the sticky bits are
 register-domain copies of core events. They follow a descriptor acceptance
 (busy rises) or the taking of a record's fourth word (busy falls, ``PAIRS``
 counts, ``LAST`` and ``LAST_FLAGS`` load, sticky bits set) no later than 16
-``clk_reg`` cycles after the event. All copies that follow one event change in
+``clk_reg`` cycles after the event. Events closer together than one status
+transfer may show as one update, so ``STATUS.busy`` can stay 0 for a short
+pair, which ``PAIRS`` still counts. All copies that follow one event change in
 the same ``clk_reg`` cycle. ``STATUS.ready`` rises once the refresh is
 complete, and falls no later than 5 ``clk_reg`` cycles after ``rst_core_n``
-falls.
+falls. ``STATUS.ready`` reads 1 no later than 16 ``clk_reg`` cycles after the
+later of the two reset pins rises.
 
 
 Resets
@@ -907,9 +918,13 @@ pair cut by the reset is therefore not counted as a lost pair, unless exactly
 
 From 5 ``clk_reg`` cycles after ``rst_core_n`` falls, ``STATUS.busy``,
 ``PAIRS``, ``LAST`` and ``LAST_FLAGS`` read 0, and they stay 0 after the reset
-until the core reports a new event. After a register reset, all registers
+until the core reports a new event. A record whose fourth word is taken up to
+and including the edge at which the core reset acts still sets its sticky
+bits. If its status word has not crossed when the register side sees the
+reset, they are set no later than 16 ``clk_reg`` cycles after ``rst_core_n``
+rises. After a register reset, all registers
 read their reset values. ``STATUS.busy`` follows the core again within 16
-``clk_reg`` cycles of the end of the reset, and ``PAIRS``, ``LAST`` and
+``clk_reg`` cycles after ``rst_reg_n`` rises, and ``PAIRS``, ``LAST`` and
 ``LAST_FLAGS`` stay 0 until the next record is taken.
 
 After either reset the register file refreshes the core copies of ``CTRL``

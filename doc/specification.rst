@@ -713,8 +713,10 @@ handshakes are cleared.
    * - ``rst_core_n`` alone
      - All control registers are cleared and the pair in progress is dropped.
        The sink may see an unterminated blended stream or record. The core
-       copies of the settings take their reset values, and the pair count,
-       the last record and the error counters are cleared.
+       copies of the settings take their reset values, and the pair count
+       and the last record are cleared. The error counters are kept, and
+       a record whose fourth word is taken at the edge at which the reset
+       acts is still counted.
      - Register values and sticky bits are kept. On seeing the core reset the
        register side clears its side of the handshakes, acknowledges a
        pending settings write and clears its copies of busy, ``PAIRS``,
@@ -741,8 +743,16 @@ register domain, ``CTRL.enable`` is 0 and must be set again before pairs
 resume. After a reset of the core domain alone, the refresh restores the
 settings and pairs resume without a register access.
 
-The first status word after a reset of either domain only sets the register
-side's baseline of the error counters, so no reset sets a sticky bit.
+The error counters are cleared only by a reset of the register domain, which
+reaches them through a second two-stage ``vsr_sync`` without a reset of its
+own, and the first status word after that reset only sets the register side's
+baseline. A core reset keeps both the counters and the baseline, so no reset
+sets a sticky bit, and a count that a core reset cut off from the register
+side sets its sticky bit when the first status word after the reset lands.
+The flags of a record are caught at the edge that takes its fourth word and
+counted at the next edge, together with the pair count, so that one status
+word carries every copy of the record. The register side shows the sticky
+bits that a status word sets from the cycle in which that word is loaded.
 
 No port accepts a transfer while the logic behind it is in reset. The values
 and timing at the ports during and after each reset are given in the
@@ -894,7 +904,8 @@ that later descriptors stay matched with their own pairs.
 The loader divides the accepted beats of the volume stream into segments.
 Every beat counts, whether it is written or discarded and whether a
 descriptor waits or not. A beat with ``s_vol_tlast`` ends a segment. A marked
-beat starts a new one, and so does a core reset. A segment is marked when it
+beat starts a new one, and so does a core reset. Beats taken up to the edge at
+which a core reset acts belong to the old segment. A segment is marked when it
 started at a marked beat. The beat count of a segment saturates at 4,095.
 
 A lost pair is an unmarked segment of exactly 2,304 beats that ends with
