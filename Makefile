@@ -55,12 +55,15 @@ ECO_DB := $(BUILD)/eco/$(TOP).odb
 ECO_NETLIST := $(BUILD)/eco/$(TOP).v
 LAST_NETLIST := $(ECO_NETLIST)
 
+# Every bank clock run binds the bank check, which also counts each bank's
+# accesses against the specification's table.
+BANK_CLOCK_TESTS := workload stalls registers core_reset reg_reset reset_sweep errors framing recovery lost_mark
+
 include tools/flow.mk
 include tools/sim.mk
 -include mk/signoff.mk
 include mk/ir.mk
 include mk/vt_recovery.mk
-include mk/eco1.mk
 include mk/views.mk
 include mk/check_views.mk
 
@@ -110,8 +113,8 @@ $(PLACE_PICTURE): $(PLACE_DB) flow/picture.tcl
 # The small copy for the README is scaled down from the full picture of the
 # layout that the chip takes, because the layout viewer leaves out cells that
 # are under a pixel wide.
-readme-picture: $(ECO1_PICTURE)
-	magick $(ECO1_PICTURE) -resize 640x -colors 64 doc/images/vsr_routed.png
+readme-picture: $(VT_PICTURE)
+	magick $(VT_PICTURE) -resize 640x -colors 64 doc/images/vsr_routed.png
 
 # The clock tree and routing stages time both corners.
 $(BUILD)/cts/inputs.md5: $(PLACE_DB) FORCE
@@ -153,17 +156,17 @@ model-test:
 
 # Each step of CI runs even where an earlier one failed, and the count comes
 # from the steps themselves. Three groups run side by side: the simulations
-# and then the equivalence proofs, the layout chain of the three levels, and
-# the checks of each level's layout. A proof or a check waits for the layout
+# and then the equivalence proofs, the layout chain of both levels, and the
+# checks of each level's layout. A proof or a check waits for the layout
 # step that makes its input, so that no two makes build one stage at once,
 # and it fails unrun where that step failed. Each log is printed once all
 # groups are done.
-CI_SIM_STEPS := model-test bench eco1-bench xcheck bank-clock eco1-xcheck eco1-bank-clock
-CI_PROOF_STEPS := equivalence:eco vt-equivalence:vt-recovery eco1-equivalence:eco1
-CI_LAYOUT_STEPS := eco vt-recovery eco1
+CI_SIM_STEPS := model-test bench xcheck bank-clock
+CI_PROOF_STEPS := equivalence:eco vt-equivalence:vt-recovery
+CI_LAYOUT_STEPS := eco vt-recovery
 CI_CHECK_STEPS := early:eco check-chains:eco vt-mix:eco vt-mix-eco:eco check-route:eco check-clock:eco scan-sim:eco \
-  vt-mix-recovery:vt-recovery vt-early:vt-recovery \
-  eco1-early:eco1 eco1-scan-sim:eco1 eco1-vt-mix:eco1 eco1-chains:eco1
+  vt-mix-recovery:vt-recovery vt-early:vt-recovery check-route-recovery:vt-recovery check-clock-recovery:vt-recovery \
+  chains-recovery:vt-recovery scan-sim-recovery:vt-recovery
 ci_names = $(foreach pair,$(1),$(firstword $(subst :, ,$(pair))))
 CI_STEPS := $(CI_SIM_STEPS) $(call ci_names,$(CI_PROOF_STEPS)) $(CI_LAYOUT_STEPS) $(call ci_names,$(CI_CHECK_STEPS))
 CI_DIR := build/ci

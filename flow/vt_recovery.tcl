@@ -248,6 +248,14 @@ foreach kind {slew capacitance} was $before_electrical now $after_electrical {
     incr failures
   }
 }
+
+# route and clock figures of the delivered database
+# The recovery keeps every wire of the closed database, so the router's
+# markers are those of its report.
+file copy -force $::env(ROUTER_REPORT) $stage_dir/drc.rpt
+report_route_checks $scenes $scenes
+report_clock_arrivals clk_core func_slow $stage_dir/clock_arrivals.tsv
+
 if {$failures} {
   error "the recovery leaves $failures timing or electrical faults"
 }

@@ -1,11 +1,9 @@
 # The sign-off run of each database, whose netlist and parasitics the Liberty
 # views are held to.
-VIEWS_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/eco1
-VIEWS_RECOVERED_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/vt_recovery
+VIEWS_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/vt_recovery
 VIEWS_CLOSED_SIGNOFF_RUN ?= $(SIGNOFF_OUT)/full
-VIEWS_DEF := $(ECO1_DEF)
+VIEWS_DEF := $(VT_DEF)
 CHECK_VIEWS_DIR := $(BUILD)/check_views
-CHECK_VIEWS_RECOVERED_DIR := $(BUILD)/check_views_recovered
 CHECK_VIEWS_CLOSED_DIR := $(BUILD)/check_views_closed
 CHECK_VIEWS_FAULTS_DIR := $(BUILD)/check_views_faults
 
@@ -23,7 +21,7 @@ VIEW_TOLERANCE_PS := 1.0
 VIEW_PESSIMISM_SHARE := 0.01
 GDS_OUTLINE_LAYER := 235/5
 
-.PHONY: check-views check-views-recovered check-views-closed check-views-faults probe-output-arc check-views-inputs
+.PHONY: check-views check-views-closed check-views-faults probe-output-arc check-views-inputs
 
 # Every check runs, even when an earlier one fails.
 check_views_steps = lef liberty netlist gds sdc
@@ -89,19 +87,17 @@ $(1)-sdc: $(2)/$(TOP).v $(2)/$(TOP)_func.sdc $(2)/$(TOP)_shift.sdc
 	done; exit $$$$status
 endef
 
-# The ECO database's netlist is proved against the patched RTL.
-$(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VIEWS_DEF),$(VIEWS_SIGNOFF_RUN),EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES="$(ECO1_SYNTH_DIR)/stages $(BUILD)/synth/stages"))
-$(eval $(call view_checks,check-views-recovered,$(VIEWS_RECOVERED_DIR),$(CHECK_VIEWS_RECOVERED_DIR),$(VT_DEF),$(VIEWS_RECOVERED_SIGNOFF_RUN)))
+$(eval $(call view_checks,check-views,$(VIEWS_DIR),$(CHECK_VIEWS_DIR),$(VIEWS_DEF),$(VIEWS_SIGNOFF_RUN)))
 $(eval $(call view_checks,check-views-closed,$(VIEWS_CLOSED_DIR),$(CHECK_VIEWS_CLOSED_DIR),$(ECO_DEF),$(VIEWS_CLOSED_SIGNOFF_RUN)))
 
-# Every input's setup in the ECO's SS model, at the tables' first index,
+# Every input's setup in the SS model, at the tables' first index,
 # against the layout tool's own timer on the same database, parasitics and
 # constraints. It reaches the ports that the sampled check leaves out.
-check-views-inputs: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_model.sdc $(ECO1_DB)
+check-views-inputs: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_model.sdc $(VT_DB)
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	$(PYTHON) scripts/check_views/check_input_setup.py --liberty $(VIEWS_DIR)/$(TOP)_ss.lib --sdc $(VIEWS_DIR)/$(TOP)_model.sdc \
 	  --ports $(CHECK_VIEWS_DIR)/input_ports.tsv
-	INPUT_DB=$(ECO1_DB) VIEW_LIBS="$(SLOW_LIBS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef MODEL_SDC=$(VIEWS_DIR)/$(TOP)_model.sdc \
+	INPUT_DB=$(VT_DB) VIEW_LIBS="$(SLOW_LIBS)" SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef MODEL_SDC=$(VIEWS_DIR)/$(TOP)_model.sdc \
 	  PORTS_FILE=$(CHECK_VIEWS_DIR)/input_ports.tsv REPORT_FILE=$(CHECK_VIEWS_DIR)/input_setup.txt \
 	  $(RUN_PNR) scripts/check_views/input_setup.tcl > $(CHECK_VIEWS_DIR)/input_setup.log 2>&1
 	$(PYTHON) scripts/check_views/check_input_setup.py --liberty $(VIEWS_DIR)/$(TOP)_ss.lib --sdc $(VIEWS_DIR)/$(TOP)_model.sdc \
@@ -146,8 +142,7 @@ check-views-fault-liberty_clock check-views-fault-liberty_hold: check-views-faul
 
 check-views-fault-netlist: $(VIEWS_DIR)/$(TOP).v
 	$(MAKE_FAULT) --kind netlist --output $(FAULTS_DIR)/netlist.v
-	$(call expect_failure,$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FAULTS_DIR)/netlist.v EQUIVALENCE_DIR=$(FAULTS_DIR)/equivalence \
-	  EQUIVALENCE_RTL="$(ECO1_RTL)" EQUIVALENCE_STAGES="$(ECO1_SYNTH_DIR)/stages $(BUILD)/synth/stages",$(FAULTS_DIR)/netlist.log,netlist,)
+	$(call expect_failure,$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FAULTS_DIR)/netlist.v EQUIVALENCE_DIR=$(FAULTS_DIR)/equivalence,$(FAULTS_DIR)/netlist.log,netlist,)
 
 check-views-fault-gds: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF)
 	$(MAKE_FAULT) --kind gds --output $(FAULTS_DIR)/gds.gds

@@ -35,7 +35,7 @@ vt-mix-eco: $(ECO_DB)
 # Unrouted nets, router violations and negative slack fail unless signoff/pending lists them.
 # The ECO's report covers both modes at both corners.
 check-route: $(ECO_DB)
-	python3 scripts/check_route.py $(BUILD)/eco/route_checks.rpt signoff/pending
+	python3 scripts/check_route.py $(BUILD)/eco/route_checks.rpt signoff/pending vsr
 
 # Insertion delay and skew of clk_core at the slow corner, over register and SRAM clock pins.
 check-clock: $(ROUTE_DB)
@@ -43,7 +43,7 @@ check-clock: $(ROUTE_DB)
 
 # The whole sign-off and the project's own scripts, each run even when an
 # earlier one fails, so that one pass lists every miss. The Vt recovery level
-# follows the closed design's, and the functional ECO level the recovery's.
+# follows the closed design's.
 .PHONY: signoff
 signoff: $(ECO_DB)
 	$(MAKE) gds
@@ -54,11 +54,8 @@ signoff: $(ECO_DB)
 	$(MAKE) check-floorplan REQUIRE_CHAINS=1 || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) vt-recovery || status=1; \
-	$(MAKE) vt-mix-recovery || status=1; \
-	$(SIGNOFF) run $(VT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vt_recovery || status=1; \
-	$(MAKE) eco1 || status=1; \
-	for target in eco1-xcheck eco1-bank-clock eco1-scan-sim eco1-vt-mix eco1-chains; do \
+	for target in vt-mix-recovery check-route-recovery check-clock-recovery chains-recovery scan-sim-recovery; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1 || status=1; \
+	$(SIGNOFF) run $(VT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/vt_recovery || status=1; \
 	exit $$status

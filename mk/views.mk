@@ -4,7 +4,7 @@ FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 
-.PHONY: gds views views-recovered views-closed
+.PHONY: gds views views-closed
 
 # gds
 CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -32,12 +32,10 @@ $(FINAL_GDS): $(ECO_DEF) flow/gds.py
 FUNC_SDC := constraints/vsr_func.sdc
 SHIFT_SDC := constraints/vsr_shift.sdc
 VIEWS_DIR := $(BUILD)/views
-VIEWS_RECOVERED_DIR := $(BUILD)/views_recovered
 VIEWS_CLOSED_DIR := $(BUILD)/views_closed
 view_files = $(addprefix $(1)/$(TOP),_ss.lib _ff.lib _ss.spef _ff.spef .lef .v .gds _func.sdc _shift.sdc)
 
 views: $(call view_files,$(VIEWS_DIR))
-views-recovered: $(call view_files,$(VIEWS_RECOVERED_DIR))
 views-closed: $(call view_files,$(VIEWS_CLOSED_DIR))
 
 # arguments: views folder, database, its DEF and its GDS
@@ -70,6 +68,5 @@ $(1)/$(TOP).gds: $(4)
 	cp $$< $$@
 endef
 
-$(eval $(call view_rules,$(VIEWS_DIR),$(ECO1_DB),$(ECO1_DEF),$(ECO1_GDS)))
-$(eval $(call view_rules,$(VIEWS_RECOVERED_DIR),$(VT_DB),$(VT_DEF),$(VT_GDS)))
+$(eval $(call view_rules,$(VIEWS_DIR),$(VT_DB),$(VT_DEF),$(VT_GDS)))
 $(eval $(call view_rules,$(VIEWS_CLOSED_DIR),$(ECO_DB),$(ECO_DEF),$(FINAL_GDS)))

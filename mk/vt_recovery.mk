@@ -22,11 +22,11 @@ VT_SDCS = $(FUNC_SDC) $(SHIFT_SDC)
 
 # setup.tcl would set up its two flow corners from FAST_LIBS, so the fast
 # libraries reach the recovery's scenes under another name.
-VT_ENV = STAGE_DIR=$(VT_BUILD) INPUT_DB=$(VT_INPUT_DB) \
+VT_ENV = STAGE_DIR=$(VT_BUILD) INPUT_DB=$(VT_INPUT_DB) ROUTER_REPORT=$(BUILD)/eco/drc.rpt \
   MODE_SDCS="func $(FUNC_SDC) shift $(SHIFT_SDC)" \
   TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_SCENE_LIBS="$(FAST_LIBS)"
 
-.PHONY: vt-recovery vt-mix-recovery vt-equivalence vt-early
+.PHONY: vt-recovery vt-mix-recovery vt-equivalence vt-early check-route-recovery check-clock-recovery chains-recovery scan-sim-recovery
 
 vt-recovery: $(VT_DB) $(VT_GDS)
 
@@ -59,3 +59,16 @@ vt-equivalence: $(VT_NETLIST)
 # constraints and taps of the recovery level, on its DEF
 vt-early: $(VT_DEF)
 	$(SIGNOFF) run $(VT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(VT_DEF) --out $(SIGNOFF_OUT)/early_vt
+
+# route, clock and chain figures of the delivered database
+check-route-recovery: $(VT_DB)
+	python3 scripts/check_route.py $(VT_BUILD)/route_checks.rpt signoff/pending vsr_vt_recovery
+
+check-clock-recovery: $(VT_DB)
+	python3 scripts/check_clock.py $(VT_BUILD)/clock_arrivals.tsv
+
+chains-recovery: $(VT_DB)
+	$(MAKE) check-floorplan PLACED_DEF=$(VT_DEF) REQUIRE_CHAINS=1 SIGNOFF_OUT=$(SIGNOFF_OUT)/floorplan_recovery
+
+scan-sim-recovery: $(VT_NETLIST)
+	$(MAKE) scan-sim SCAN_NETLIST=$(VT_NETLIST) SCAN_DIR=build/scan_sim_recovery

@@ -4,12 +4,14 @@ slack, unless signoff/pending lists the miss."""
 import fnmatch
 import sys
 
-ITEMS = {
-    "unrouted_nets": ("vsr:routing:opens", lambda value: value > 0),
-    "router_violations": ("vsr:routing:rules/*", lambda value: value > 0),
-    "setup_slack_ps": ("flow_setup_slack", lambda value: value < 0),
-    "hold_slack_ps": ("flow_hold_slack", lambda value: value < 0),
-}
+
+def items(level):
+    return {
+        "unrouted_nets": (f"{level}:routing:opens", lambda value: value > 0),
+        "router_violations": (f"{level}:routing:rules/*", lambda value: value > 0),
+        "setup_slack_ps": ("flow_setup_slack", lambda value: value < 0),
+        "hold_slack_ps": ("flow_hold_slack", lambda value: value < 0),
+    }
 
 
 def pending_keys(path):
@@ -26,20 +28,23 @@ def listed(item_key, keys):
 
 
 def main():
-    report_path, pending_path = sys.argv[1], sys.argv[2]
+    if len(sys.argv) != 4:
+        sys.exit("usage: check_route.py REPORT PENDING LEVEL")
+    report_path, pending_path, level = sys.argv[1:]
+    checks = items(level)
     figures = {}
     with open(report_path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) != 2 or fields[0] not in ITEMS:
+            if len(fields) != 2 or fields[0] not in checks:
                 sys.exit(f"check_route: unreadable line in {report_path}: {line.rstrip()}")
             figures[fields[0]] = float(fields[1])
-    missing = sorted(set(ITEMS) - set(figures))
+    missing = sorted(set(checks) - set(figures))
     if missing:
         sys.exit(f"check_route: {report_path} lacks {', '.join(missing)}")
     keys = pending_keys(pending_path)
     failures = 0
-    for name, (item_key, misses) in ITEMS.items():
+    for name, (item_key, misses) in checks.items():
         value = figures[name]
         if not misses(value):
             status = "PASS"
