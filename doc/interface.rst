@@ -14,11 +14,15 @@ The arithmetic behind the blended voxels and the record values is given in
 the LUZERN-VSR specification, sections Search and Blend. The testbench takes
 the expected values for its cases from the reference model.
 
-This interface is that of release 1.1, the level ``vsr_eco1``. Release 1.0,
-the levels ``vsr`` and ``vsr_vt_recovery``, has the same ports and timing. It
-differs in the handling of a pair whose mark is lost (sections Volume stream
-and Result record), in record flag bit 6 and ``STATUS`` bit 11, which it
-lacks, and in the ``ID`` version, which reads 0x01.
+This interface is that of release 1.2, the levels ``vsr`` and
+``vsr_vt_recovery``. Release 1.1, the level ``vsr_eco1``, has the same ports,
+registers and timing, but a record taken shortly before a core reset can
+lose its sticky bit there, and ``STATUS`` can show busy fallen one
+``clk_reg`` cycle before the record's sticky bit. Release 1.0 has the same
+ports and timing. It differs in the handling of a pair whose mark is lost
+(sections Volume stream and Result record), in record flag bit 6 and
+``STATUS`` bit 11, which it lacks, and in the ``ID`` version, which reads
+0x01. Releases 1.1 and 1.2 both read version 0x02.
 
 
 Ports

@@ -16,12 +16,13 @@ parameter ``LANES`` sets the size. It may be 2 or 4, and the block is built
 with ``LANES`` = 2 (section Floorplan, Size). Figures given for four lanes
 hold when the block is built with ``LANES`` = 4.
 
-This specification describes release 1.1, the functional ECO level
-``vsr_eco1``, which the chip takes. Release 1.1 recovers a pair whose mark
-was lost (section Errors and special data, Lost mark). Release 1.0, the
-levels ``vsr`` and ``vsr_vt_recovery``, has no such recovery, and its ``ID``
-register reads version 0x01. Everything else in this specification holds for
-both releases.
+This specification describes release 1.2, whose levels ``vsr`` and
+``vsr_vt_recovery`` are laid out from one RTL, and the chip takes the
+latter. Since release 1.1 the block recovers a pair whose mark was lost
+(section Errors and special data, Lost mark), and release 1.2 keeps the error
+counts of the sticky bits through a core reset (section Resets). Release 1.0
+has no lost-mark recovery, and its ``ID`` register reads version 0x01.
+Everything else in this specification holds for all three releases.
 
 Ports, the descriptor, the stream formats, the result record and the
 registers are specified in the LUZERN-VSR interface document.
@@ -1407,3 +1408,11 @@ retire), the sequencer (flag lost_mark and its record counter), the status
 word and the register file (``STATUS`` bit 11, ``ID`` version 0x02). The RTL
 of release 1.0 stays as released, and the change is applied as a patch to a
 copy of it for the functional ECO level ``vsr_eco1``.
+
+Release 1.2 mends the status crossing (section Resets). The error counters
+move out of the core reset and count a record at the edge after the one that
+takes its fourth word, and the register side keeps its baseline through a
+core reset and shows the sticky bits with the word that sets them. The
+change touches the sequencer, the result unit, the register file and the
+top level. The lost-mark change is part of the RTL since release 1.2, and
+both levels are laid out anew from that RTL.
