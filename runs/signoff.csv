@@ -2,19 +2,19 @@ name,figure,value
 vsr,bench_lanes,2
 vsr,bench_pair_cycles,44013
 vsr,bench_pair_iterations,8
-vsr,cell_area_um2,13291
+vsr,cell_area_um2,13321.7
 vsr,core_area_um2,45344.8
 vsr,die_area_um2,47248.6
-vsr,excepted_endpoints,364
+vsr,excepted_endpoints,370
 vsr,exceptions,16
-vsr,hold_slack_ns,0.01385
+vsr,hold_slack_ns,0.014759
 vsr,max_delays_ns,3.714
 vsr,pair_cycle_margin,659
 vsr,period_ns,0.714
-vsr,power_mw,68.6557
-vsr,setup_slack_ns,0.003368
-vsr,synth_cells,66671
-vsr,timed_endpoints,81100
+vsr,power_mw,68.2548
+vsr,setup_slack_ns,0.012332
+vsr,synth_cells,67138
+vsr,timed_endpoints,81275
 vsr,wire_length_um,521696
 vsr_eco1,bench_lanes,2
 vsr_eco1,bench_pair_cycles,44013
