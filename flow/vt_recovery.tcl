@@ -108,8 +108,9 @@ proc twin {name flavour} {
 # A swap stays only where every pin of the cell keeps the setup margin and no
 # hold slack under the hold margin gets worse. The pins' slack covers every
 # path through the cell, and its inputs also the paths of the cells that
-# drive it.
-set VT_SETUP_MARGIN 10.0
+# drive it. The margin covers the flow's extraction, which read a port path
+# from s_vol_tlast 13.9 ps better than sign-off after a recovery at 10 ps.
+set VT_SETUP_MARGIN 20.0
 proc try_swap {name flavour} {
   set inst [[ord::get_db_block] findInst $name]
   set old [[$inst getMaster] getName]

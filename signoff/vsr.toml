@@ -63,8 +63,8 @@ reason = "The register port takes byte addresses of 32-bit words, so the two low
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
-reason = "Bits 15 to 11 of a ramp register read as 0, and no other register has a writable field there."
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "Bits 15 to 12 of a ramp register read as 0, and no other register has a writable field there. Bit 11 clears the sticky lost-mark bit of STATUS."
 
 [[allow]]
 what = "unread_input"

@@ -74,8 +74,8 @@ reason = "The register port takes byte addresses of 32-bit words, so the two low
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
-reason = "Bits 15 to 11 of a ramp register read as 0, and no other register has a writable field there."
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "Bits 15 to 12 of a ramp register read as 0, and no other register has a writable field there. Bit 11 clears the sticky lost-mark bit of STATUS."
 
 [[allow]]
 what = "unread_input"
@@ -94,8 +94,9 @@ reason = "Descriptor bits 63 to 18 are reserved and ignored."
 figure = "logic_cells"
 max = 120000
 
-# The closed design leaks 1.83 mW at TT, 1.55 mW of it in the SRAMs, which
-# have no other flavour. The recovery must take off at least 80 uW.
+# The closed design leaks 1.81 mW at TT in sign-off, 1.55 mW of it in the
+# SRAMs, which have no other flavour. The recovery must take off at least
+# 55 uW.
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.75
