@@ -36,17 +36,17 @@ vsr_eco1,wire_length_um,525877
 vsr_vt_recovery,bench_lanes,2
 vsr_vt_recovery,bench_pair_cycles,44013
 vsr_vt_recovery,bench_pair_iterations,8
-vsr_vt_recovery,cell_area_um2,13291
+vsr_vt_recovery,cell_area_um2,13321.7
 vsr_vt_recovery,core_area_um2,45344.8
 vsr_vt_recovery,die_area_um2,47248.6
-vsr_vt_recovery,excepted_endpoints,364
+vsr_vt_recovery,excepted_endpoints,370
 vsr_vt_recovery,exceptions,16
-vsr_vt_recovery,hold_slack_ns,0.01385
+vsr_vt_recovery,hold_slack_ns,0.014719
 vsr_vt_recovery,max_delays_ns,3.714
 vsr_vt_recovery,pair_cycle_margin,659
 vsr_vt_recovery,period_ns,0.714
-vsr_vt_recovery,power_mw,67.904
-vsr_vt_recovery,setup_slack_ns,0.003187
-vsr_vt_recovery,synth_cells,66671
-vsr_vt_recovery,timed_endpoints,81100
+vsr_vt_recovery,power_mw,67.6279
+vsr_vt_recovery,setup_slack_ns,0.010061
+vsr_vt_recovery,synth_cells,67138
+vsr_vt_recovery,timed_endpoints,81275
 vsr_vt_recovery,wire_length_um,521696
