@@ -18,17 +18,24 @@ foreach line $port_clocks {
   set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
 }
 
+# A path that ends at an output port is the model's combinational arc, which
+# the sampled check compares, so only ends inside the block count here.
 set report [open $::env(REPORT_FILE) w]
 foreach line $port_clocks {
   lassign [split $line "\t"] port clock
   foreach edge {rise fall} {
-    set ends [find_timing_paths -from [get_ports $port] -${edge}_from [get_ports $port] -to [get_clocks $clock] \
-      -path_delay max -group_path_count 1]
-    if {[llength $ends] == 0} {
+    set path_end ""
+    foreach candidate [find_timing_paths -from [get_ports $port] -${edge}_from [get_ports $port] -to [get_clocks $clock] \
+                         -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+      if {![get_property [get_property $candidate endpoint] is_port]} {
+        set path_end $candidate
+        break
+      }
+    }
+    if {$path_end eq ""} {
       puts $report "$port\t$edge\t$clock\tnone"
       continue
     }
-    set path_end [lindex $ends 0]
     puts $report [format "%s\t%s\t%s\t%.3f\t%s" $port $edge $clock [get_property $path_end slack] \
       [get_full_name [get_property $path_end endpoint]]]
   }
