@@ -39,3 +39,12 @@ eco1_equiv_patched,d2baf33,eco1,,,,,,,,"signoff run signoff/vsr_eco1.toml --only
 release11_vsr,b079136,signoff,3.4,0,13.9,0,0,13291.0,88589,"release run of 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 from a clean checkout of b079136 with build/ linked to an empty folder; vsr SIGNOFF PASS with --release (29 passed, record 19 of 19); own floorplan, clock, route, Vt mix, xcheck, bank-clock and scan-sim checks pass; figures equal the release run of 1.0"
 release11_vt_recovery,b079136,vt_recovery,3.2,0,13.9,0,0,13291.0,88589,"same release make signoff; vsr_vt_recovery SIGNOFF PASS with --release (30 passed with frozen and record); 19111 cells resized none moved; RVT/LVT/SLVT 74.0/16.9/9.1% of cells; TT leakage 1.684 mW"
 release11_eco1,b079136,eco1,9.7,0,13.9,0,0,13331.0,88930,"same release make signoff; vsr_eco1 SIGNOFF PASS with --release (30 passed: equiv 6 of 6 against the released synthesis with the change applied, rtl, frozen 7 of 7, goals 8 of 8, record 19 of 19); own eco1 xcheck, bank-clock (10 tests), scan-sim, Vt mix (RVT 74.0%, SLVT 9.2%) and chain checks pass; 377 added 36 removed 0 moved 129 resized 738 nets rerouted; TT leakage 1.686 mW; mutants 29/30, control 19/20"
+mend_bench,4526ae0,bench,,,,,,,,"make bench (signoff --only lock,design,bench,coverage,mutants) on the mended RTL: 12 runs pass; lines 99.81%, branches 98.93%; mutants 29 of 30, 19 of 20 control, survivors 26 and 102 in u_gather; a first try with the two new tests as runs of their own failed design on bench/runs 14 (at most 12)"
+mend_layout,b163e34,eco,9.3,0,15.2,0,0,13321.7,88913,"layout made anew from the mended RTL (make vt-recovery, 8 threads): synthesis 67150 cells; closing ECO func SS setup +9.3 ps, hold +15.2 ps (flow); own route, clock (337.4/41.4 ps), chain (963-964 flops), Vt mix (SLVT 21.8%) and scan shift checks pass"
+mend_vt10,5036274,vt_recovery,7.4,0,16.5,0,0,13321.7,88913,"Vt recovery at a setup margin of 10 ps: 20657 cells changed, RVT/LVT/SLVT 74.9/17.3/7.8%, TT leakage 1.669 mW (flow); own checks pass; first try stopped at the new route report, ROUTER_REPORT unset because make had read mk/vt_recovery.mk before the edit"
+rec_vsr,5036274,signoff,12.3,0,14.8,,,13321.7,88913,"signoff run signoff/vsr.toml --only size,placement,parasitics,slack,power,constrained,exceptions --record: 7 passed; power 68.25 mW, leakage 1.805 mW"
+rec_vt,5036274,signoff,-1.4,-2.4,,,,13321.7,88913,"same --only run on the recovery at 10 ps: slack failed, s_vol_tlast to u_loader.segment_beats[4] -1.4 ps at SS (flow +12.5 ps); stopped before its record was written"
+pre_vsr,5036274,signoff,,,,,,,,"signoff run signoff/vsr.toml --only crossings,structure,clocks,electrical,sdc,corners,macros,grid: structure failed on the allow entry reg_wdata[11], which STATUS bit 11 now reads; the rest passed; structure passed after the fix (run pre_structure)"
+mend_vt20,87ad72b,vt_recovery,9.2,0,15.8,0,0,13321.7,88913,"Vt recovery at a setup margin of 20 ps: 18557 cells changed, RVT/LVT/SLVT 73.7/16.9/9.4%, TT leakage 1.681 mW (flow); own Vt mix, route, clock, chain and scan shift checks pass"
+rec_vt2,87ad72b,signoff,10.1,0,14.7,,,13321.7,88913,"signoff run signoff/vsr_vt_recovery.toml --only size,placement,parasitics,slack,power,constrained,exceptions --record: 7 passed, setup +10.1 ps at SS; power 67.63 mW, leakage 1.688 mW"
+views_mend,96a15de,views,,,,,,,,"make views, check-views with VIEWS_SIGNOFF_RUN=rec_vt2, check-views-inputs, check-views-faults on the recovered database: LEF, netlist, GDS, SDC pass; Liberty fails on m_blend_tready fall (SS 6.2 ps, FF 4.5 ps optimistic, full adder CON to SN arc); inputs first failed also on s_vol_tuser fall at the output port s_vol_tready, then 1 failure of 408 once ends inside the block are taken (d5a0139); 8 of 8 damaged copies rejected"
