@@ -1,57 +1,51 @@
-.. figures of the release run of 1.1 (make signoff SIGNOFF_FLAGS=--release, clean checkout of b079136); the released levels equal the release run of 1.0
+..
+   figures of the release run of 1.2 (make signoff SIGNOFF_FLAGS=--release,
+   clean checkout of 96a15de)
 
-.. |latency_ss| replace:: 298.5 ps (run ``release11_vsr``)
-.. |skew_ss| replace:: 29.0 ps (run ``release11_vsr``)
-.. |insertion_ss| replace:: 333.7 ps (run ``release11_vsr``, own clock check)
-.. |spread_ss| replace:: 40.5 ps (run ``release11_vsr``, own clock check)
-.. |latency_reg_ss| replace:: 137.8 ps (run ``release11_vsr``)
-.. |ir_vdd| replace:: 1.67% (run ``release11_vsr``; 1.66% after recovery)
-.. |ir_vss| replace:: 1.54% (run ``release11_vsr``; 1.53% after recovery)
-.. |bank_power| replace:: 0.32 to 0.65 mW (run ``release11_vsr``)
-.. |power_tt| replace:: 68.7 mW (run ``release11_vsr``)
-.. |power_sram| replace:: 30.8 mW (run ``release11_vsr``)
-.. |leakage_closed| replace:: 1.803 mW, 0.257 mW of it standard cells (run ``release11_vsr``)
-.. |leakage_recovered| replace:: 1.684 mW, 0.137 mW of it standard cells (run ``release11_vt_recovery``)
-.. |leakage_sram| replace:: 1.547 mW (run ``release11_vsr``)
-.. |vt_closed| replace:: 60.4% / 16.8% / 22.8% of cells (run ``release11_vsr``)
-.. |vt_recovered| replace:: 74.0% / 16.9% / 9.1% of cells, 71.4% / 18.0% / 10.6% of area (run ``release11_vt_recovery``)
-.. |cells_synth| replace:: 66,671 (run ``release11_vsr``)
-.. |cells_placed| replace:: 88,589 (run ``release11_vsr``)
-.. |utilization| replace:: 66.9% (run ``release11_vsr``)
-.. |chain_flops| replace:: 961 to 962 flops (run ``release11_vsr``)
-.. |setup_closed| replace:: +3.4 ps (run ``release11_vsr``)
-.. |hold_closed| replace:: +13.9 ps at FF (run ``release11_vsr``)
-.. |setup_recovered| replace:: +3.2 ps (run ``release11_vt_recovery``)
-.. |hold_recovered| replace:: +13.9 ps at FF (run ``release11_vt_recovery``)
-.. |status_closed| replace:: SIGNOFF PASS (run ``release11_vsr``)
-.. |views_result| replace:: On the databases of the release run of 1.0 the five checks passed at both released levels, and every damaged copy was rejected (run record Hand-off views, section Results on the release build). The views of the functional ECO, built from its database of 96fc6ce, passed the LEF, netlist, GDS and SDC checks and every damaged copy was rejected. Their Liberty check fails on the setup of ``m_blend_tready`` only, for the reason given above.
-.. |status_recovered| replace:: SIGNOFF PASS (run ``release11_vt_recovery``)
-
-.. figures of the ECO level in the release run of 1.1 (run release11_eco1)
-
-.. |status_eco1| replace:: SIGNOFF PASS (run ``release11_eco1``)
-.. |setup_eco1| replace:: +9.7 ps at SS, +115.5 ps at TT, +132.6 ps at FF (run ``release11_eco1``)
-.. |hold_eco1| replace:: +13.9 ps at FF, both modes (run ``release11_eco1``)
-.. |vt_eco1| replace:: 74.0% / 16.8% / 9.2% of cells, 71.4% / 17.9% / 10.7% of area (``make eco1-vt-mix``, run ``release11_eco1``)
-.. |leakage_eco1| replace:: 1.686 mW, 0.139 mW of it standard cells (run ``release11_eco1``)
-.. |cells_eco1| replace:: 66,879 in the level's synthesis netlist (the released one with the change applied); 88,930 placed, 377 added, 36 removed and 129 taken to SLVT in place (run ``release11_eco1``)
+.. |latency_ss| replace:: 299.3 ps (run ``release12_vsr``)
+.. |skew_ss| replace:: 40.6 ps (run ``release12_vsr``)
+.. |insertion_ss| replace:: 337.4 ps (run ``release12_vsr``, own clock check; 337.4 ps after recovery)
+.. |spread_ss| replace:: 41.4 ps (run ``release12_vsr``, own clock check; 41.4 ps after recovery)
+.. |latency_reg_ss| replace:: 137.6 ps (run ``release12_vsr``)
+.. |ir_vdd| replace:: 1.66% (run ``release12_vsr``; 1.65% after recovery)
+.. |ir_vss| replace:: 1.53% (run ``release12_vsr``; 1.52% after recovery)
+.. |bank_power| replace:: 0.32 to 0.65 mW (run ``release12_vsr``)
+.. |power_tt| replace:: 68.3 mW (run ``release12_vsr``)
+.. |power_sram| replace:: 30.8 mW (run ``release12_vsr``)
+.. |leakage_closed| replace:: 1.805 mW, 0.259 mW of it standard cells (run ``release12_vsr``)
+.. |leakage_recovered| replace:: 1.688 mW, 0.141 mW of it standard cells (run ``release12_vt_recovery``)
+.. |leakage_sram| replace:: 1.547 mW (run ``release12_vsr``)
+.. |vt_closed| replace:: 59.9% / 18.3% / 21.8% of cells (run ``release12_vsr``)
+.. |vt_recovered| replace:: 73.7% / 16.9% / 9.4% of cells, 71.2% / 18.0% / 10.8% of area (run ``release12_vt_recovery``)
+.. |cells_synth| replace:: 67,138 (run ``release12_vsr``)
+.. |cells_placed| replace:: 88,913 (run ``release12_vsr``)
+.. |utilization| replace:: 66.9% (run ``release12_vsr``)
+.. |chain_flops| replace:: 963 to 964 flops (run ``release12_vsr``)
+.. |setup_closed| replace:: +12.3 ps (run ``release12_vsr``)
+.. |hold_closed| replace:: +14.8 ps at FF (run ``release12_vsr``)
+.. |setup_recovered| replace:: +10.1 ps (run ``release12_vt_recovery``)
+.. |hold_recovered| replace:: +14.7 ps at FF (run ``release12_vt_recovery``)
+.. |status_closed| replace:: SIGNOFF PASS (run ``release12_vsr``)
+.. |status_recovered| replace:: SIGNOFF PASS (run ``release12_vt_recovery``)
+.. |views_result| replace:: On the build of 96a15de, whose recovered DEF equals the release run's, the recovered views passed the LEF, netlist, GDS and SDC checks against the sign-off netlist and parasitics of run ``rec_vt2``, and every damaged copy was rejected. Their Liberty check fails on the setup of ``m_blend_tready`` only, for the reason given above.
 
 LUZERN-VSR integration notes
 ============================
 
 LUZERN-VSR (``vsr_top``) is handed to the chip as a flat hard block in
 ASAP7, closed at 1.40 GHz at the SS corner (0.63 V, 100 C). Two databases are
-handed over: the closed design, which is the database of the closing ECO, the
-Vt recovery ECO on it, and the functional ECO ``vsr_eco1`` on the recovered
-database, which the chip takes. The recovery only swaps cells to their RVT or
-LVT twins, which share footprint and pins. The functional ECO adds the logic
-for a pair whose mark was lost (specification, section Errors and special
-data, Lost mark) in the gaps of the recovered layout. The outline, pins, pin
-order, macros, power grid and clock tree are the same in all three, and
-everything below holds for all three unless a table gives more columns. The function, ports and registers are
-specified in the LUZERN-VSR interface, and the design in the LUZERN-VSR
-specification. The tool that runs each step of the flow is listed in
-``tools/README.rst``.
+handed over: the closed design, which is the database of the closing ECO, and
+the Vt recovery ECO on it, which the chip takes. The recovery only swaps cells
+to their RVT or LVT twins, which share footprint and pins, so the outline,
+pins, pin order, macros, power grid, clock tree, placement and wires are the
+same in both, and everything below holds for both unless a table gives two
+columns. The function, ports and registers are specified in the LUZERN-VSR
+interface, and the design in the LUZERN-VSR specification. The tool that
+runs each step of the flow is listed in ``tools/README.rst``.
+
+Release 1.1 handed over a third database, the functional ECO ``vsr_eco1``
+on the recovered one (tag ``v1.1``). Its lost-mark logic is part of the RTL
+since release 1.2, whose layout was made anew from that RTL.
 
 
 Outline and pins
@@ -408,9 +402,18 @@ it inverts, and its register-domain run. In a chain that holds flops of the
 register domain, they form one run just behind the chain's head, at
 positions 1 to n. No chain begins or ends on a register-domain flop, and none
 ends on the first stage of a synchronizer. Later stages add buffers on the
-links but change no order, so the file holds for both databases.
-``make scan-sim`` shifts a pattern through every chain of the closed netlist
-against this file.
+links but change no order, and the recovery moves no flop, so the file holds
+for both databases. ``make scan-sim`` and ``make scan-sim-recovery`` shift a
+pattern through every chain of the closed and the recovered netlist against
+this file.
+
+Release 1.1's functional ECO (tag ``v1.1``) inserted 29 scan flops into the
+chains and wrote a chain order of its own,
+``build/vsr_eco1/eco/scan_chains.tsv``, which holds for that ECO database
+alone. Its chains hold 961 to 979 flops (run ``release11_eco1``), and ``make
+eco1-scan-sim`` at commit b079136 shifts a pattern through them on the ECO
+netlist. The chain file of the closed design does not fit the ECO database,
+and a tester of release 1.1 must take the ECO's file.
 
 
 Banks
@@ -471,105 +474,43 @@ Hand-off figures
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - Figure
      - Closed design
      - Vt recovery
-     - Functional ECO
    * - Sign-off
      - |status_closed|
      - |status_recovered|
-     - |status_eco1|
    * - Worst setup slack, ``func`` at SS
      - |setup_closed|
      - |setup_recovered|
-     - |setup_eco1|
    * - Worst hold slack, both modes and corners
      - |hold_closed|
      - |hold_recovered|
-     - |hold_eco1|
    * - RVT / LVT / SLVT (SLVT at most 28%, RVT at least 35% after recovery)
      - |vt_closed|
      - |vt_recovered|
-     - |vt_eco1|
    * - Leakage at TT on the workload (estimate)
      - |leakage_closed|
      - |leakage_recovered|
-     - |leakage_eco1|
    * - Standard cells, synthesized and placed
      - |cells_synth|, |cells_placed|
      - The same cells in other flavours
-     - |cells_eco1|
    * - Utilization of the core
      - |utilization|
      - The same
-     - The same to 0.1%
 
-Sign-off judges the closed design with ``signoff/vsr.toml``, the recovery
-with ``signoff/vsr_vt_recovery.toml`` and the functional ECO with
-``signoff/vsr_eco1.toml``, against the same limits.
-
-
-Functional ECO
---------------
-
-The functional ECO changes only what the lost-mark rule needs. Its RTL,
-bench and model changes are patches in ``eco/``, applied to a copy of the
-released tree, and ``make eco1`` brings the changed logic into a copy of the
-recovered database. The ports, the register map's addresses, the clocks, the
-resets, the port budgets and the constraints are those of release 1.0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Changed
-     - What
-   * - Function
-     - A pair whose ``s_vol_tuser`` mark was lost retires its descriptor
-       with flag lost_mark, ``STATUS`` bit 11 is a new sticky bit, and
-       ``ID`` reads version 0x02 (LUZERN-VSR interface)
-   * - Logic
-     - 29 new scan flops in the loader, the sequencer, the status crossing
-       and the register file, and the cones of 17 changed register inputs,
-       copied from the resynthesized RTL. The 36 gates that the old cones
-       leave without a load are removed
-   * - Placement
-     - The new cells stand in the gaps of the recovered layout. No cell of
-       the recovered database moves
-   * - Flavours
-     - 129 logic cells of the recovered database, on the paths that the
-       new loads slow, take the SLVT flavour in place (82 from LVT, 47 from
-       RVT). Footprint, pins and wires stay
-   * - Clock tree
-     - Each new flop hangs on the leaf clock net of the nearest flop that
-       the same root or clock gate clocks in its unit. No clock cell is
-       added, moved or resized
-   * - Scan
-     - Each new flop joins the chain of the nearest flop of its clock
-       domain, just ahead of it. The chains hold 961 to 979 flops, and no
-       chain ends in the register domain
-   * - Routing
-     - Only the nets whose pins changed are routed again. Every other wire
-       is that of the recovered database
-
-Left alone: the outline, pins and pin order, macros and their clock gates,
-the power grid, the clock tree's cells and places, the place of every
-unchanged cell and the flavour of all but those 129, and the wires of
-unchanged nets. Sign-off's ``frozen`` check
-holds the ECO database to these against the recovered one, with the 36
-removed gates and the 29 new flops listed by name.
+Sign-off judges the closed design with ``signoff/vsr.toml`` and the recovery
+with ``signoff/vsr_vt_recovery.toml``, against the same limits.
 
 
 Views
 -----
 
-``make views`` writes the views of the functional ECO's database, which the
-chip takes, to ``build/vsr/views``. ``make views-recovered`` writes those of
-the recovered database to ``build/vsr/views_recovered``, and ``make
-views-closed`` those of the closed database to ``build/vsr/views_closed``.
-The three folders hold the same files.
+``make views`` writes the views of the recovered database, which the chip
+takes, to ``build/vsr/views``, and ``make views-closed`` those of the closed
+database to ``build/vsr/views_closed``. The two folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +541,7 @@ The three folders hold the same files.
    * - Layout
      - ``vsr_top.gds``
      - Cells and wires, with the banks as empty cells, copied from
-       ``make eco1``, ``make vt-recovery`` or ``make gds``
+       ``make vt-recovery`` or ``make gds``
 
 Each timing model is written in a session that loads only its own corner's
 libraries, because with both corners loaded the fast model took the slow
@@ -613,9 +554,8 @@ constraints.
 View checks
 ~~~~~~~~~~~
 
-``make check-views`` checks each view of the functional ECO against the
-database it came from, ``make check-views-recovered`` the recovered views and
-``make check-views-closed`` the closed views. ``make
+``make check-views`` checks each view of the recovered database against that
+database, and ``make check-views-closed`` the closed views. ``make
 check-views-faults`` damages a copy of the views in eight ways and passes
 only if each check rejects its damaged copy.
 
@@ -646,8 +586,7 @@ only if each check rejects its damaged copy.
        exceeds the FF model's.
      - Mode ``shift``, TT, and the ports outside the sample.
    * - Netlist
-     - Equivalence with the RTL of its level, as in CI (the patched RTL for
-       the functional ECO).
+     - Equivalence with the RTL, as in CI.
      - Tap cells, which the netlist keeps.
    * - GDS
      - The die area against the LEF's outline, and the cells and macros
@@ -662,18 +601,19 @@ The models' setup and hold times carry the block's derates of 5% and leave
 out the clock uncertainty. Their delays (clock to output, the
 ``s_vol_tuser`` to ``s_vol_tready`` arc and the clock tree) are not derated,
 so the chip's own derates apply to them as to any cell. Each pin's
-capacitance is the whole net inside the block, so ``s_vol_tlast``, whose
-port drives a long net to its buffer, reads 11.1 fF.
+capacitance is the whole net inside the block, so ``s_desc_data[13]``, whose
+port drives a long net to its buffer, reads 6.7 fF.
 
 The models leave out paths through an arc from one output of a cell to
 another, such as the carry-to-sum arc of a full adder. The worst paths of
-``m_blend_tready`` pass such an arc, so the functional ECO's models give
-that pin a setup 3.8 ps too small at SS (rising input) and 1.6 ps at FF
-(falling input). Chip timing with these models must add 4 ps to the setup
-of ``m_blend_tready`` at SS and 2 ps at FF. The block meets the pin's
-budget with 24.6 ps to spare at SS, so a chip that keeps to the budget is
-not affected. Every input's setup table of the SS model was compared with
-the layout tool's timer at zero slews, and no other input differs by more
-than 1 ps. Clock-to-output arcs were compared on the 26 sampled ports only.
+``m_blend_tready`` pass such an arc, so the models give that pin a setup
+6.2 ps too small at SS and 4.5 ps at FF (falling input in both). Chip timing
+with these models must add 7 ps to the setup of ``m_blend_tready`` at SS and
+5 ps at FF. The block meets the pin's budget with 14.7 ps to spare at SS, so
+a chip that keeps to the budget is not affected. Every input's setup table
+of the SS model was compared with the layout tool's timer at zero slews,
+over the paths that end inside the block, and no other input is optimistic
+by more than 1 ps. Clock-to-output arcs were compared on the 26 sampled
+ports only.
 
 |views_result|

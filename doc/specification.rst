@@ -1213,12 +1213,13 @@ For IR analysis each macro draws 2 mW on top of the power that its Liberty
 view gives, and the standard cells draw the power of the testbench workload.
 Each macro's clock passes a gate on its access enable, so its clock power is
 drawn only in access cycles (0.32 to 0.65 mW a bank on the workload, in the
-release sign-off run). The
+release run of 1.2). The
 chip feeds each rail on its M9 straps at one 40 um grid of points centred on
 the die, 7 columns by 5 rows, each point on the nearest strap of its own net.
 The static drop must stay within 3% on each rail. The drop of the chip grid
 down to those points adds to it and is budgeted at chip level. The release
-run reads 1.67% on VDD and 1.54% on VSS (run record Release sign-off run).
+run of 1.2 reads 1.66% on VDD and 1.53% on VSS at the closed design (run
+record Release 1.2 sign-off run).
 
 
 Clock tree
