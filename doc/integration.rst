@@ -27,7 +27,7 @@
 .. |hold_recovered| replace:: +14.7 ps at FF (run ``release12_vt_recovery``)
 .. |status_closed| replace:: SIGNOFF PASS (run ``release12_vsr``)
 .. |status_recovered| replace:: SIGNOFF PASS (run ``release12_vt_recovery``)
-.. |views_result| replace:: On the build of 96a15de, whose recovered DEF equals the release run's, the recovered views passed the LEF, netlist, GDS and SDC checks against the sign-off netlist and parasitics of run ``rec_vt2``, and every damaged copy was rejected. Their Liberty check fails on the setup of ``m_blend_tready`` only, for the reason given above.
+.. |views_result| replace:: In the release run's folder the recovered views passed the LEF, netlist, GDS and SDC checks against that run's sign-off netlist and parasitics, and on the working build of the same commit every damaged copy was rejected. Their Liberty check fails on the setup of ``m_blend_tready`` only, for the reason given above.
 
 LUZERN-VSR integration notes
 ============================

@@ -50,3 +50,5 @@ rec_vt2,87ad72b,signoff,10.1,0,14.7,,,13321.7,88913,"signoff run signoff/vsr_vt_
 views_mend,96a15de,views,,,,,,,,"make views, check-views with VIEWS_SIGNOFF_RUN=rec_vt2, check-views-inputs, check-views-faults on the recovered database: LEF, netlist, GDS, SDC pass; Liberty fails on m_blend_tready fall (SS 6.2 ps, FF 4.5 ps optimistic, full adder CON to SN arc); inputs first failed also on s_vol_tuser fall at the output port s_vol_tready, then 1 failure of 408 once ends inside the block are taken (d5a0139); 8 of 8 damaged copies rejected"
 release12_vsr,96a15de,signoff,12.3,0,14.8,0,0,13321.7,88913,"release run of 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 from a clean checkout of 96a15de with build/ linked to an empty folder (10:38 to 12:36 UTC); vsr SIGNOFF PASS with --release (29 passed, record 19 of 19); own floorplan, chain, clock (337.4/41.4 ps), route, Vt mix, xcheck, bank-clock (10 tests) and scan-sim checks pass; IR 1.66/1.53%; power 68.25 mW, leakage 1.805 mW; closed DEF equal to the working build's"
 release12_vt_recovery,96a15de,vt_recovery,10.1,0,14.7,0,0,13321.7,88913,"same release make signoff; vsr_vt_recovery SIGNOFF PASS with --release (30 passed: frozen 24 of 24, goals 5 of 5 with leakage 1.688 mW at most 1.75, record 19 of 19); own Vt mix (RVT 73.7%, SLVT 9.4%), route, clock, chain and scan-sim checks pass; 18557 cells changed flavour, none moved; IR 1.65/1.52%; power 67.63 mW"
+views_release12,96a15de,views,,,,,,,,"make views and make check-views in the release run's folder after the run, against its sign-off netlist and parasitics: the same views and the same result as views_mend (LEF, netlist, GDS, SDC pass; Liberty fails on m_blend_tready fall, SS 6.2 ps, FF 4.5 ps optimistic)"
+ci_eaa8a8b,eaa8a8b,ci,,,,,,,,".ci/run in a clean clone of eaa8a8b with HOME set to an empty folder and build/ linked to an empty folder: ci: 21 passed, 0 failed, 29 min; 1767 s from the start of .ci/run, package installation included"

@@ -111,7 +111,12 @@ Against release 1.1's released levels, setup at SS rose from +3.4 and +3.2 ps
 to +12.3 and +10.1 ps, and the recovery leaves more SLVT (9.4% against
 9.1%), because it now keeps 20 ps of setup in the flow.
 
-The hand-off views were built and checked on the build of 96a15de in the
-working checkout, whose closed and recovered DEFs equal this run's byte for
-byte (run ``views_mend`` in ``runs/runs.csv``). They were not built in this
-run's folder.
+After the run, ``make views`` and ``make check-views`` ran in its folder
+against its sign-off netlist and parasitics. The views equal those built on
+the working build of 96a15de, whose closed and recovered DEFs equal this
+run's byte for byte (run ``views_mend``), and the checks gave the same
+result: LEF, netlist, GDS and SDC pass, and the Liberty check fails on
+``m_blend_tready`` alone::
+
+   FAIL ss m_blend_tready     setup         max v view     -5.9 sign-off      0.3 difference   -6.2 allowed  1.4 ps
+   FAIL ff m_blend_tready     setup         max v view    -24.1 sign-off    -19.6 difference   -4.5 allowed  1.4 ps
